@@ -1,0 +1,270 @@
+Specification
+=============
+
+euraquilo-evq is the SDF delay and pulse-rejection event scheduler slice of a gate-level simulation
+accelerator. It turns each net change from its evaluation cluster into timed events on that net's fanout. For
+each net change it looks up the net's arcs, computes each arc's event time from its SDF delay, checks the event
+against the target net's pending event for pulse rejection, and keeps the surviving events in a time-ordered
+wheel that issues them when the chip's time controller grants their time. The slice is built in ASAP7 for
+850 MHz (1.176 ns) and closed flat on a seven-metal stack (M1 to M7). Ports and packet formats are given in
+the interface description.
+
+Normal operation
+----------------
+
+Simulation proceeds in time steps. The time controller grants a time G. The slice then issues every held
+event at or before G on its egress streams and closes the round with a step marker on each of the four
+streams. The cluster evaluates the events, answers with net changes at time G on its two ingress streams, and
+then sends a step-done beat for G on each ingress stream. Each net change is turned into events on the fanout
+of the net. Events later than G are held in the wheel. Events at G (arcs of zero delay) are issued in a
+further round that closes with its own step markers and is answered by its own step-done beats. Once
+step-done for G has arrived on both streams after the last step marker, nothing is in flight, and no event at
+or before G is held, the slice raises ``ts_req`` with the earliest held time.
+
+Net change processing
+^^^^^^^^^^^^^^^^^^^^^
+
+A net change on net S with value x reads S's fanout entry {base, count}. Each arc a in base to base + count - 1
+(modulo 2,048) reads its delay word {target net N, rise, fall, reject limit r, inertial flag}. The event is
+(N, x, T) with T = G + rise when x is 1 and T = G + fall when x is 0. A net change whose time field is not G is
+reported by a late net change status beat and is processed at G like any other.
+
+Scheduling decision
+^^^^^^^^^^^^^^^^^^^
+
+The pending entry of net N holds valid, value v, record pointer and generation, and the low 19 bits of the
+time Tp of the newest event scheduled for N. The entry is live when valid is set and Tp is later than G.
+When the entry is not live, v is the net's settled value. T - Tp below is the signed 19-bit difference of the
+low 19 bits of T and Tp, which is exact because both lie within 2^18 of G. Each event is decided against the entry as it stands
+after every earlier decision on N, in ingress order. The first matching row applies.
+
+===  ==========================================  ================================================  ===========================
+Row  Condition                                   Action                                            New pending entry
+===  ==========================================  ================================================  ===========================
+1    x equals v                                  drop the event                                    unchanged
+2    not live, T equal to G                      issue the event directly (due-now)                not valid, value x
+3    not live, T later than G                    schedule a record                                 valid, value x, T, record
+4    live, inertial, T - Tp below r (signed)     cancel the pending record, drop the event         not valid, value x
+5    live, T equal to Tp or earlier              cancel the pending record, schedule the event     valid, value x, T, record
+                                                 (direct issue when T equals G)                    (not valid when T equals G)
+6    live, T later than Tp                       schedule the event, the pending record stays      valid, value x, T, record
+===  ==========================================  ================================================  ===========================
+
+Row 6 keeps both edges of a pulse that is at least as wide as the reject limit (inertial) or of any width
+(transport). Row 5 keeps one net from holding two live records at one time. Row 4 removes both edges of a
+pulse narrower than the limit, and the net returns to x, the value that it held before the pending event.
+Cancelling a record increments the generation of its slot, and the record is dropped when it is dequeued.
+
+A record that row 3, 5 or 6 needs is taken from the target's wheel bank. When the bank has no free record, the
+arc waits while the bank holds an event at or before G. Otherwise the arc is dropped whole: no cancel, no
+pending write, and an overflow status beat is sent.
+
+Pending entries and the scrubber
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A live entry's time lies less than 2^16 after G, because delays are 16 bits. The 19-bit time Tp is taken as
+later than G when (Tp - G) modulo 2^19 is between 1 and 2^18 - 1. An entry that is not cleared could alias,
+so a scrubber walks each pending bank as its lowest-priority requester. For each word it clears valid on both
+entries whose time is at or before G, keeping their values. It passes through the same read, forwarding and
+write stages as a decision. A pass covers the 128 words of all eight banks. The time limit is the granted time
+at the start of the last completed pass plus 2^17. Time never advances beyond it, so every valid entry's time
+lies within 2^17 + 2^16 of G and the comparison is exact.
+
+After reset the scrubber clears every pending entry to not valid and value 0, one word of each bank per cycle,
+for 128 cycles, while ingress, egress and ``ts_req`` are held low. Net values are then set by net-init packets.
+
+The event wheel
+^^^^^^^^^^^^^^^
+
+Events of net N are held in wheel bank N[1:0]. Each bank holds 128 records, 64 buckets of one time unit that
+cover G to G + 63, and a far list for later events with the minimum far time in a register. Bucket heads, far
+head, free map and record generations are registers. An insert links the record at the head of its bucket
+(one write). When G + 63 reaches the far minimum, the bank walks the far list once and relinks each record that
+now falls in the window into its bucket, sharing the ports with insert and dequeue. The walk reads the whole
+list, so the far list suits rare long delays. The bank dequeues bucket G one record per cycle while its egress
+is ready. A dequeued record whose generation differs from its slot's is dropped and its slot freed.
+
+Decided events enter the bank's insert queue in decision order. A due-now event at the head of the queue waits
+until the bank holds no record at or before G and is then sent to the egress stream directly. Due-now events
+therefore leave in decision order and after every older record of their time, so one net's events at G never
+change order.
+
+Rounds and time synchronization
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After a grant of G each bank issues its records at or before G. When no bank holds a record at or before G,
+every insert queue is empty and nothing is in flight, the slice sends a step marker for G on all four streams.
+The marker follows the last event of the round on each stream. Step-done beats for G are then counted per
+stream, and beats for another time are ignored. When step-done has been seen on both streams since the last
+marker and nothing is in flight:
+
+- if an event was issued since the last marker, another marker is sent and a new round begins,
+- otherwise ``ts_req`` rises with the earlier of the earliest held time and the time limit. With nothing held it
+  rises with the time limit. ``ts_req`` waits while that time is not later than G (the scrubber then completes
+  a pass within a few hundred cycles, because ingress is idle).
+
+While ``ts_req`` is high both ingress streams are held not ready. A grant takes the smaller of the granted and
+the requested time, lowers ``ts_req`` and starts the next round. A time base packet sets G and the delay select,
+discards every held event, clears the valid bit of every pending entry (values kept) in 128 cycles with the
+streams held, and leaves the slice waiting for step-done at the new G.
+
+Configuration
+^^^^^^^^^^^^^
+
+A configuration packet (fanout load, delay load, net init, time base) waits at the head of its stream until no
+arc is in flight and holds new net changes of both streams until it has taken effect. Table loads write the
+fanout or delay SRAM. A net init writes the pending entry (not valid, the given value) through the crossbar.
+
+Reset
+^^^^^
+
+``rst_n`` passes through a two-flop synchronizer and resets every register synchronously. Its minimum length
+is 8 cycles, which covers the synchronizer and the deepest pipeline stage. Reset empties the pipeline and the
+wheel, keeps the tables, and starts the pending clear. The effects at the ports are listed in the interface
+description.
+
+Architecture
+------------
+
+Units
+^^^^^
+
+===================  =========================================================================================
+Unit                 Function
+===================  =========================================================================================
+evq_ingress (x2)     skid buffer, beat decode, late check, splits net changes from configuration
+evq_config           configuration drain, table writes, delay select, net init and time base requests
+evq_fanout           two fanout-index banks, stream arbitration, range queue (4 entries)
+evq_expander         packs up to LANES arcs a cycle in age order, one read per delay bank, hands words to lanes
+evq_lane (x LANES)   arc queue, event time, bank request, pending decision
+evq_crossbar         age-ordered grant of pending banks, read return, write routing, forwarding, scrubber
+evq_wheel_bank (x4)  insert queue, buckets, far list, free map, generations, dequeue, egress register
+evq_timesync         rounds, step markers, step-done tracking, time limit, request and grant
+evq_sram_1p          fakeram_256x64 wrapper (fanout and delay tables)
+evq_sram_2p          fakeregfile_128x64 wrapper (pending state and wheel records)
+evq_clock_gate       ICGx1 wrapper, test enable on scan_en
+evq_reset_sync       two-flop reset synchronizer
+===================  =========================================================================================
+
+Pipeline
+^^^^^^^^
+
+Edges are counted from the ingress handshake at edge 0. Each row gives the work done in the cycle before the
+edge.
+
+====  =====  ===============================================================================================
+Edge  Stage  Work
+====  =====  ===============================================================================================
+1     IN     decode, fanout bank arbitration, fanout SRAM address
+2     FI     fanout word out, base and count selected, range enqueued
+3     EX     arcs picked in age order, delay SRAM addresses (bank arc[2:0], word arc[10:3])
+4     DL     delay words out, handed to lane queues
+5     LN     event time, bank request (bank N[2:0]), grant, pending SRAM read address
+6     PD     pending entry out, forwarding, pulse compare, decision
+7     WR     pending write (masked half word), record allocation, cancel, insert queue
+8     LK     record write and bucket link (the event is dequeuable)
+9     RQ     ``ts_req`` registered when the round is complete
+====  =====  ===============================================================================================
+
+The latency from the handshake of a lone net change with a one-unit arc, its step-done beats following at
+once, to the rise of ``ts_req`` that carries the event's time must be at most 10 cycles. A zero-delay event's
+egress valid rises at most 9 cycles after the handshake.
+
+Order and the one-cycle decision
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Arcs carry an age in ingress order. The expander packs arcs strictly in age order and stops at the first delay
+bank that is already taken in the cycle, so an arc never reaches the lanes ahead of an older one. A lane's head
+arc is granted its pending bank only if no older arc to the same target net waits in any lane, and each bank
+grants its oldest eligible request. The decision in PD forwards from the decisions registered at the two
+previous edges, because the pending write lands one edge after the decision and a read at the edge of a write
+returns the old word. No register may be added between the pending read and the pending write.
+
+Memories
+^^^^^^^^
+
+==============  =====  ===================  =========  ===========  =================================================
+Use             Count  Macro                Words      Bank         Word layout
+==============  =====  ===================  =========  ===========  =================================================
+fanout index    2      fakeram_256x64       256 x 64   net[10]      four entries {count 15:11, base 10:0}
+delay lookup    8      fakeram_256x64       256 x 64   arc[2:0]     rise 15:0, fall 31:16, reject 47:32,
+                                                                    target 58:48, inertial 59
+pending state   8      fakeregfile_128x64   128 x 64   net[2:0]     word net[9:3], half net[10]; entry 31:0 is
+                                                                    time 18:0, gen 20:19, record 27:21, value 28,
+                                                                    valid 29
+event wheel     4      fakeregfile_128x64   128 x 64   net[1:0]     time 31:0, value 32, net 43:33, gen 45:44,
+                                                                    next 52:46
+==============  =====  ===================  =========  ===========  =================================================
+
+The shipped fakeregfile model has the wrong ports and the fakeram model ORs its writes, so the project has its
+own models of both. In scan shift every SRAM enable is held off by ``scan_en``, so shifting writes no memory.
+
+Clocks, reset and test
+^^^^^^^^^^^^^^^^^^^^^^
+
+There is one clock, ``clk``. The SRAM clock pins are balanced with the register tree. Clock gates (ICGx1 behind
+evq_clock_gate, test enable on ``scan_en``) gate the lane, wheel and configuration register groups. Every
+flip-flop has a synchronous reset or none. The scan flop is SDFHx1 (QN output only). There are 16 scan chains.
+The modes are ``func`` (``scan_en`` 0, 1.176 ns) and ``shift`` (``scan_en`` 1, 10 ns).
+
+Floorplan
+^^^^^^^^^
+
+The macros are 10 x 702.2 um2 (fakeram_256x64, 16.72 x 42.0 um) and 12 x 280.9 um2 (fakeregfile_128x64,
+8.36 x 33.6 um), 10,393 um2 in all. Utilization counts standard-cell and macro area over the core area. The core
+is a 1.6:1 rectangle sized from the first synthesis so that utilization is 52%. The long south edge carries every
+signal pin on M5, in the cluster's pin order: ing0, ing1, clk, rst_n and scan, ts, egr0 to egr3, west to east.
+
+The macros sit in two tiers along the north edge, away from the pins, with the logic in the band between them
+and the pin edge. Tier A, flush with the north edge, holds the ten 256x64 macros: the fanout pair at the west end,
+then the eight delay banks. Tier B, directly below, holds the eight pending banks in the middle and the four wheel
+banks at the east end, above the egress pins. Each tier is mirrored in pairs, so two pin edges face one channel.
+Ingress logic lies under the fanout pair, the lanes and crossbar under the pending banks, and the wheel control
+and egress registers in the south-east.
+
+Signals route on M2 to M7, and only M5 to M7 pass over the macros. Power uses M1 and M2 rails, M5 straps over the
+logic and over every macro (reaching the macros' M4 pins), and M6 and M7 straps on at most 20% of their tracks.
+Supply pins are on M7. The seven-metal technology is derived from the kit's ASAP7 platform by a script that
+removes M8, M9, V7, V8, V9, Pad and the vias that use them and changes nothing else.
+
+Timing budget
+^^^^^^^^^^^^^
+
+The slow corner is SS, 0.63 V, 100 C, with 35 ps setup uncertainty, 5% OCV and 10% on the typical-only SRAM
+views. Hold is also checked at FF with 8 ps uncertainty.
+
+==================================  ======================================================================
+Path                                Estimate
+==================================  ======================================================================
+pending read to decision            SRAM clock-to-output 240, return mux 60, wire 50, forwarding mux 80,
+                                    19-bit compare 150, select 80, setup 30: 690 ps of 1,141 ps
+wheel dequeue                       SRAM output 240, next pointer mux 60, SRAM setup 55
+ingress and egress ports            420 ps outside, buffer 30, setup 20: 470 ps
+time sync ports                     590 ps outside into a register: 650 ps
+==================================  ======================================================================
+
+Every port is driven by a register or drives only registers, with at most a buffer between.
+
+Throughput
+^^^^^^^^^^
+
+The reference workload has 2,048 nets, fanout counts from 1 to 8 with a mean near 3, targets uniform over all
+nets, delays of 1 to 32 units, three quarters of arcs inertial, and every egress stream always ready. The bench
+acts as cluster and time controller. The figure ``arcs_per_lane_cycle`` is the datapath's sustained decision
+rate. Each burst offers net changes at G on both streams back to back until at least 256 arcs have been
+accepted, followed at once by the step-done beats. The figure is the arcs of all bursts divided by LANES and
+by the cycles from each burst's first handshake to the rise of ``ts_req`` that follows it. The window ends
+after the last decision and the link, so it undercounts the rate slightly. Between bursts the wheel is drained
+over empty steps that are not counted. The goal is at least 0.75.
+
+Known limitations
+^^^^^^^^^^^^^^^^^
+
+The pending entry tracks only the newest event of a net. Two cases are therefore not exact:
+
+- An event earlier than the newest live record cancels only that record. Older live records at or after its
+  time stay scheduled (row 5, a net with several live records).
+- After row 4, an older live record that row 6 kept is no longer tracked, so a later event is not compared with
+  it.
+
+Both need a per-net chain of live records in the wheel, which is not built.
