@@ -1,0 +1,437 @@
+module evq_crossbar
+  import evq_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic [TIME_BITS-1:0] granted_time,
+
+  input  logic [LANES-1:0][LANE_DEPTH:0] entry_valid,
+  input  logic [LANES-1:0][LANE_DEPTH:0][NET_BITS-1:0] entry_target,
+  input  logic [LANES-1:0][LANE_DEPTH:0][AGE_BITS-1:0] entry_age,
+  input  logic [LANES-1:0] head_valid,
+  input  logic [LANES-1:0][NET_BITS-1:0] head_target,
+  input  logic [LANES-1:0][AGE_BITS-1:0] head_age,
+  output logic [LANES-1:0] grant,
+  output logic [LANES-1:0] offer_valid,
+  output logic [LANES-1:0][RECORD_BITS-1:0] offer_record,
+  output logic [LANES-1:0][GEN_BITS-1:0] offer_gen,
+
+  input  logic [LANES-1:0][NET_BITS-1:0] decide_target,
+  output logic [LANES-1:0][31:0] pending_entry,
+
+  input  logic [LANES-1:0] result_valid,
+  input  logic [LANES-1:0][NET_BITS-1:0] result_target,
+  input  logic [LANES-1:0] result_write,
+  input  logic [LANES-1:0][31:0] result_entry,
+
+  input  logic [PENDING_BANKS-1:0] bank_ready,
+  input  logic [PENDING_BANKS-1:0] bank_offer_valid,
+  input  logic [PENDING_BANKS-1:0][RECORD_BITS-1:0] bank_offer_record,
+  input  logic [PENDING_BANKS-1:0][GEN_BITS-1:0] bank_offer_gen,
+  output logic [WHEEL_BANKS-1:0] low_request,
+  output logic [PENDING_BANKS-1:0] bank_grant,
+  output logic [PENDING_BANKS-1:0] bank_deciding,
+
+  input  logic net_init_valid,
+  input  logic [NET_BITS-1:0] net_init_net,
+  input  logic net_init_value,
+  output logic net_init_ready,
+
+  input  logic scrub_stop,
+  input  logic clear_start,
+  output logic clear_active,
+  output logic scrub_idle,
+  output logic [TIME_BITS-1:0] time_limit,
+  output logic busy
+);
+
+  localparam int WORD_BITS = 7;
+  localparam logic [1:0] SOURCE_NONE = 2'd0;
+  localparam logic [1:0] SOURCE_LANE = 2'd1;
+  localparam logic [1:0] SOURCE_INIT = 2'd2;
+  localparam logic [1:0] SOURCE_SCRUB = 2'd3;
+  localparam logic [TIME_BITS-1:0] LIMIT_SPAN = TIME_BITS'(1) << 17;
+
+  function automatic logic older(input logic [AGE_BITS-1:0] first, input logic [AGE_BITS-1:0] second);
+    logic [AGE_BITS-1:0] distance;
+    distance = second - first;
+    return (distance != '0) && !distance[AGE_BITS-1];
+  endfunction
+
+  function automatic logic entry_live(input logic [31:0] entry, input logic [PENDING_TIME_BITS-1:0] now);
+    logic [PENDING_TIME_BITS-1:0] ahead;
+    ahead = entry[18:0] - now;
+    return entry[29] && (ahead != '0) && !ahead[PENDING_TIME_BITS-1];
+  endfunction
+
+  // grant rule
+  logic [LANES-1:0][2:0] head_bank;
+  logic [LANES-1:0] blocked;
+  logic [LANES-1:0] request;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_bank[lane] = head_target[lane][2:0];
+      blocked[lane] = 1'b0;
+      for (int other = 0; other < LANES; other++) begin
+        for (int slot = 0; slot <= LANE_DEPTH; slot++) begin
+          if ((other != lane) && entry_valid[other][slot] && (entry_target[other][slot] == head_target[lane])
+              && older(entry_age[other][slot], head_age[lane])) begin
+            blocked[lane] = 1'b1;
+          end
+        end
+      end
+      request[lane] = head_valid[lane] && !blocked[lane] && bank_ready[head_bank[lane]] && !clear_active;
+    end
+  end
+
+  // oldest request of each bank wins
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      grant[lane] = request[lane];
+      for (int other = 0; other < LANES; other++) begin
+        if ((other != lane) && request[other] && (head_bank[other] == head_bank[lane])
+            && older(head_age[other], head_age[lane])) begin
+          grant[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // heads waiting for pending banks 0 to 3, which share their wheel bank with banks 4 to 7
+  always_comb begin
+    low_request = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (head_valid[lane] && !head_target[lane][2]) begin
+        low_request[head_target[lane][1:0]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    bank_grant = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (grant[lane]) begin
+        bank_grant[head_bank[lane]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      offer_valid[lane] = bank_offer_valid[head_bank[lane]];
+      offer_record[lane] = bank_offer_record[head_bank[lane]];
+      offer_gen[lane] = bank_offer_gen[head_bank[lane]];
+    end
+  end
+
+  // clear after reset and time base
+  logic clear_zero;
+  logic [WORD_BITS-1:0] clear_word;
+  logic clear_last;
+
+  assign clear_last = clear_active && (clear_word == '1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_active <= 1'b1;
+      clear_zero <= 1'b1;
+      clear_word <= '0;
+    end
+    else if (clear_start) begin
+      clear_active <= 1'b1;
+      clear_zero <= 1'b0;
+      clear_word <= '0;
+    end
+    else if (clear_active) begin
+      clear_active <= !clear_last;
+      clear_word <= clear_word + 1'b1;
+    end
+  end
+
+  // net init and scrubber requests
+  logic [2:0] init_bank;
+  logic init_grant;
+  logic [PENDING_BANKS-1:0] scrub_done;
+  logic [PENDING_BANKS-1:0][WORD_BITS-1:0] scrub_word;
+  logic [PENDING_BANKS-1:0] scrub_grant;
+
+  assign init_bank = net_init_net[2:0];
+  assign init_grant = net_init_valid && !clear_active && !bank_grant[init_bank];
+  assign net_init_ready = init_grant;
+
+  always_comb begin
+    for (int bank = 0; bank < PENDING_BANKS; bank++) begin
+      scrub_grant[bank] = !scrub_done[bank] && !scrub_stop && !clear_active && !bank_grant[bank]
+                          && !(init_grant && (init_bank == 3'(bank)));
+    end
+  end
+
+  // per bank read, forwarding and write
+  logic pass_complete;
+  logic [TIME_BITS-1:0] pass_start;
+  logic scrub_moving;
+  logic [PENDING_BANKS-1:0][1:0] source;
+  logic [PENDING_BANKS-1:0][WORD_BITS-1:0] word;
+  logic [PENDING_BANKS-1:0][63:0] read_data;
+  logic [PENDING_BANKS-1:0][63:0] forward;
+  logic [PENDING_BANKS-1:0] hold_write;
+  logic [PENDING_BANKS-1:0][WORD_BITS-1:0] hold_word;
+  logic [PENDING_BANKS-1:0][1:0] hold_half;
+  logic [PENDING_BANKS-1:0][63:0] hold_data;
+  logic [PENDING_BANKS-1:0] scrub_write;
+  logic [PENDING_BANKS-1:0][1:0] scrub_half;
+  logic [PENDING_BANKS-1:0][63:0] scrub_data;
+  logic [PENDING_BANKS-1:0][WORD_BITS-1:0] scrub_write_word;
+  logic [PENDING_BANKS-1:0] write_valid;
+  logic [PENDING_BANKS-1:0][WORD_BITS-1:0] write_word;
+  logic [PENDING_BANKS-1:0][1:0] write_half;
+  logic [PENDING_BANKS-1:0][63:0] write_data;
+  logic init_decide;
+  logic [NET_BITS-1:0] init_decide_net;
+  logic init_decide_value;
+  logic init_write;
+  logic [NET_BITS-1:0] init_write_net;
+  logic init_write_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_decide <= 1'b0;
+      init_write <= 1'b0;
+    end
+    else begin
+      init_decide <= init_grant;
+      init_write <= init_decide;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init_grant) begin
+      init_decide_net <= net_init_net;
+      init_decide_value <= net_init_value;
+    end
+    if (init_decide) begin
+      init_write_net <= init_decide_net;
+      init_write_value <= init_decide_value;
+    end
+  end
+
+  // write port sources, one per bank and cycle
+  always_comb begin
+    for (int bank = 0; bank < PENDING_BANKS; bank++) begin
+      write_valid[bank] = scrub_write[bank];
+      write_word[bank] = scrub_write_word[bank];
+      write_half[bank] = scrub_half[bank];
+      write_data[bank] = scrub_data[bank];
+      if (init_write && (init_write_net[2:0] == 3'(bank))) begin
+        write_valid[bank] = 1'b1;
+        write_word[bank] = init_write_net[9:3];
+        write_half[bank] = init_write_net[10] ? 2'b10 : 2'b01;
+        write_data[bank] = {2{2'b00, init_write_value, 29'd0}};
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (result_valid[lane] && result_write[lane] && (result_target[lane][2:0] == 3'(bank))) begin
+          write_valid[bank] = 1'b1;
+          write_word[bank] = result_target[lane][9:3];
+          write_half[bank] = result_target[lane][10] ? 2'b10 : 2'b01;
+          write_data[bank] = {2{result_entry[lane]}};
+        end
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < PENDING_BANKS; bank++) begin : g_bank
+    logic [WORD_BITS-1:0] read_word;
+    logic read_enable;
+    logic lane_granted;
+    logic sram_write;
+    logic [WORD_BITS-1:0] sram_word;
+    logic [63:0] sram_data;
+    logic [63:0] sram_mask;
+    logic recent_match;
+    logic older_match;
+
+    always_comb begin
+      lane_granted = 1'b0;
+      read_word = scrub_word[bank];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (grant[lane] && (head_bank[lane] == 3'(bank))) begin
+          lane_granted = 1'b1;
+          read_word = head_target[lane][9:3];
+        end
+      end
+    end
+
+    assign read_enable = lane_granted || scrub_grant[bank];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        source[bank] <= SOURCE_NONE;
+      end
+      else if (lane_granted) begin
+        source[bank] <= SOURCE_LANE;
+      end
+      else if (init_grant && (init_bank == 3'(bank))) begin
+        source[bank] <= SOURCE_INIT;
+      end
+      else if (scrub_grant[bank]) begin
+        source[bank] <= SOURCE_SCRUB;
+      end
+      else begin
+        source[bank] <= SOURCE_NONE;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_enable) begin
+        word[bank] <= read_word;
+      end
+    end
+
+    // the word written at the last two edges is not yet in the array
+    assign recent_match = write_valid[bank] && !clear_active && (write_word[bank] == word[bank]);
+    assign older_match = hold_write[bank] && (hold_word[bank] == word[bank]);
+
+    always_comb begin
+      for (int half = 0; half < 2; half++) begin
+        if (recent_match && write_half[bank][half]) begin
+          forward[bank][32*half +: 32] = write_data[bank][32*half +: 32];
+        end
+        else if (older_match && hold_half[bank][half]) begin
+          forward[bank][32*half +: 32] = hold_data[bank][32*half +: 32];
+        end
+        else begin
+          forward[bank][32*half +: 32] = read_data[bank][32*half +: 32];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        hold_write[bank] <= 1'b0;
+      end
+      else begin
+        hold_write[bank] <= write_valid[bank] && !clear_active;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_valid[bank]) begin
+        hold_word[bank] <= write_word[bank];
+        hold_half[bank] <= write_half[bank];
+        hold_data[bank] <= write_data[bank];
+      end
+    end
+
+    // scrub both entries of the word
+    logic [1:0] stale;
+
+    always_comb begin
+      for (int half = 0; half < 2; half++) begin
+        stale[half] = forward[bank][32*half+29] && !entry_live(forward[bank][32*half +: 32], granted_time[18:0]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        scrub_write[bank] <= 1'b0;
+      end
+      else begin
+        scrub_write[bank] <= (source[bank] == SOURCE_SCRUB) && (stale != 2'b00);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (source[bank] == SOURCE_SCRUB) begin
+        scrub_write_word[bank] <= word[bank];
+        scrub_half[bank] <= stale;
+        scrub_data[bank] <= forward[bank] & ~((64'd1 << 61) | (64'd1 << 29));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || clear_last) begin
+        scrub_word[bank] <= '0;
+        scrub_done[bank] <= 1'b0;
+      end
+      else if (pass_complete) begin
+        scrub_done[bank] <= 1'b0;
+      end
+      else if (scrub_grant[bank]) begin
+        scrub_word[bank] <= scrub_word[bank] + 1'b1;
+        scrub_done[bank] <= scrub_word[bank] == '1;
+      end
+    end
+
+    // array port
+    always_comb begin
+      if (clear_active) begin
+        sram_write = 1'b1;
+        sram_word = clear_word;
+        sram_data = '0;
+        sram_mask = clear_zero ? '1 : ((64'd1 << 61) | (64'd1 << 29));
+      end
+      else begin
+        sram_write = write_valid[bank];
+        sram_word = write_word[bank];
+        sram_data = write_data[bank];
+        sram_mask = {{32{write_half[bank][1]}}, {32{write_half[bank][0]}}};
+      end
+    end
+
+    evq_sram_2p u_pending (
+      .clk(clk),
+      .read_enable(read_enable),
+      .read_address(read_word),
+      .read_data(read_data[bank]),
+      .write_enable(sram_write),
+      .write_address(sram_word),
+      .write_data(sram_data),
+      .write_mask(sram_mask),
+      .scan_en(scan_en)
+    );
+
+    assign bank_deciding[bank] = source[bank] == SOURCE_LANE;
+  end
+
+  // forwarded entry back to each deciding lane
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      pending_entry[lane] = forward[decide_target[lane][2:0]][32*decide_target[lane][10] +: 32];
+    end
+  end
+
+  // pass tracking and time limit
+  always_comb begin
+    scrub_moving = 1'b0;
+    for (int bank = 0; bank < PENDING_BANKS; bank++) begin
+      if ((source[bank] == SOURCE_SCRUB) || scrub_write[bank]) begin
+        scrub_moving = 1'b1;
+      end
+    end
+  end
+
+  assign pass_complete = (&scrub_done) && !scrub_moving;
+  assign scrub_idle = !scrub_moving;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_start <= '0;
+      time_limit <= LIMIT_SPAN;
+    end
+    else if (clear_last) begin
+      pass_start <= granted_time;
+      time_limit <= granted_time + LIMIT_SPAN;
+    end
+    else if (pass_complete) begin
+      pass_start <= granted_time;
+      time_limit <= pass_start + LIMIT_SPAN;
+    end
+  end
+
+  assign busy = init_decide || init_write;
+
+endmodule
