@@ -46,7 +46,7 @@
   "model": "tb/evq_model.sv",
   "macros": ["fakeram_256x64", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/interface.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

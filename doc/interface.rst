@@ -43,7 +43,8 @@ Ingress packets
 ---------------
 
 Bits 63:61 of the first beat of a packet give its type. The beats of a packet are contiguous on their stream,
-and the data beats that follow a header carry no type field. Bits that the tables do not name must be zero and
+and the data beats that follow a header carry no type field. Valid may fall between the beats of a packet, but no
+beat of another packet comes between them. Bits that the tables do not name must be zero and
 are ignored.
 
 ====  ===============  =====  ================================================================================
@@ -80,7 +81,7 @@ Type  Beat          Fields
 2     status        code 47:45, net 60:50, value 49, time 31:0
 ====  ============  ====================================================================================
 
-Events of net N are sent only on stream N[1:0]. Status beats are sent on the stream of the net that they name.
+Bits of an egress beat that the table does not name are zero. Events of net N are sent only on stream N[1:0]. Status beats are sent on the stream of the net that they name.
 
 =====  ===================  ===========================================================================
 Code   Status               Net, value and time

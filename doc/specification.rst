@@ -265,9 +265,9 @@ The pending entry tracks only the newest event of a net. Two cases are therefore
 - An event earlier than the newest live record cancels only that record. Older live records at or after its
   time stay scheduled (row 5, a net with several live records).
 - After row 4, an older live record that row 6 kept is no longer tracked, so a later event is not compared with
-  it. When a later event of the net falls at the same time as that record, the two leave in either order,
-  because records are linked at the head of their bucket.
+  it.
 
-Every other pair of events of one net at one time leaves in decision order: rows 1 to 6 never leave two tracked
-records at one time, and due-now events follow the records of their time. The limitations need a per-net chain
-of live records in the wheel, which is not built.
+Both limitations can leave two live records of one net at one time (for example transport arcs decided as 1@10,
+0@20, 1@5, 0@10 leave 1@10 and 0@10). Records are linked at the head of their bucket, so such a pair leaves in
+either order. Due-now events always follow the records of their time, in decision order. The limitations need a
+per-net chain of live records in the wheel, which is not built.

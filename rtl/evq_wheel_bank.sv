@@ -95,37 +95,53 @@ module evq_wheel_bank
     return beat;
   endfunction
 
+  // priority encoders as balanced trees, log depth
   function automatic logic [6:0] lowest_set(input logic [127:0] bits);
-    logic [6:0] index;
-    index = '0;
-    for (int position = 127; position >= 0; position--) begin
-      if (bits[position]) begin
-        index = 7'(position);
+    logic found [128];
+    logic [6:0] index [128];
+    for (int position = 0; position < 128; position++) begin
+      found[position] = bits[position];
+      index[position] = 7'(position);
+    end
+    for (int width = 64; width >= 1; width = width / 2) begin
+      for (int node = 0; node < width; node++) begin
+        index[node] = found[2 * node] ? index[2 * node] : index[2 * node + 1];
+        found[node] = found[2 * node] | found[2 * node + 1];
       end
     end
-    return index;
+    return found[0] ? index[0] : 7'd0;
   endfunction
 
   function automatic logic [6:0] highest_set(input logic [127:0] bits);
-    logic [6:0] index;
-    index = '0;
+    logic found [128];
+    logic [6:0] index [128];
     for (int position = 0; position < 128; position++) begin
-      if (bits[position]) begin
-        index = 7'(position);
+      found[position] = bits[position];
+      index[position] = 7'(position);
+    end
+    for (int width = 64; width >= 1; width = width / 2) begin
+      for (int node = 0; node < width; node++) begin
+        index[node] = found[2 * node + 1] ? index[2 * node + 1] : index[2 * node];
+        found[node] = found[2 * node] | found[2 * node + 1];
       end
     end
-    return index;
+    return found[0] ? index[0] : 7'd0;
   endfunction
 
   function automatic logic [5:0] first_bucket(input logic [63:0] bits);
-    logic [5:0] index;
-    index = '0;
-    for (int position = 63; position >= 0; position--) begin
-      if (bits[position]) begin
-        index = 6'(position);
+    logic found [64];
+    logic [5:0] index [64];
+    for (int position = 0; position < 64; position++) begin
+      found[position] = bits[position];
+      index[position] = 6'(position);
+    end
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int node = 0; node < width; node++) begin
+        index[node] = found[2 * node] ? index[2 * node] : index[2 * node + 1];
+        found[node] = found[2 * node] | found[2 * node + 1];
       end
     end
-    return index;
+    return found[0] ? index[0] : 6'd0;
   endfunction
 
   logic [5:0] now_bucket;

@@ -10,12 +10,12 @@ gds = "build/flow/final.gds"
 # functional mode: scan_en held low
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/interface.sdc"]
 
 # scan shift: scan_en held high, 10 ns clock
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/interface.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

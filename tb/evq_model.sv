@@ -99,7 +99,20 @@ package evq_model_pkg;
         arc_inertial[a] = 0;
       end
       race_arc = -1;
+      race_rise = 0;
+      race_fall = 0;
       overflow_allowed = 0;
+      step = 0;
+      for (int r = 0; r < 7; r++)
+        row_count[r] = 0;
+      overflow_count = 0;
+      late_count = 0;
+      arc_count = 0;
+      net_change_count = 0;
+      due_count = 0;
+      issued_count = 0;
+      config_count = 0;
+      ambiguous_count = 0;
       reset();
     endfunction
 
@@ -279,7 +292,6 @@ package evq_model_pkg;
       end
 
       row_count[row]++;
-      if (net == 2032) $display("DBG decide arc %0d value %0d T %0d row %0d cycle %0d pend v%0d valid %0d Tp %0d inert %0d r %0d", arc, value, event_time, row, cycle, pending_value[net], pending_valid[net], pending_time[net], arc_inertial[arc], arc_reject[arc]);
       case (row)
         1: ;
         2: begin
@@ -357,7 +369,6 @@ package evq_model_pkg;
         3'd2: data_left[stream] = 3;
         3'd3: begin
           config_count++;
-          if (beat[60:50] == 2032) $display("DBG init 2032 %0d cycle %0d", beat[49], cycle);
           pending_valid[beat[60:50]] = 0;
           pending_value[beat[60:50]] = beat[49];
         end
@@ -386,7 +397,6 @@ package evq_model_pkg;
         arc_fall[h[10:0]] = w[31:16];
         arc_reject[h[10:0]] = w[47:32];
         arc_target[h[10:0]] = h[60:50];
-        if (h[60:50] == 2032) $display("DBG arc %0d -> 2032 rise %0d fall %0d inert %0d rej %0d", h[10:0], w[15:0], w[31:16], h[49], w[47:32]);
         arc_inertial[h[10:0]] = h[49];
       end
     endfunction
