@@ -17,6 +17,7 @@ PLACE_DENSITY ?= 0.62
 MAX_UTILIZATION ?= 75
 REPAIR_HOLD ?= 1
 REPAIR_TNS ?= 20
+GPL_TIMING_DRIVEN ?= 1
 DESIGN_JSON ?= design.json
 SCAN_STITCH_TCL ?=
 
@@ -24,7 +25,7 @@ SDC_FUNC := constraints/func.sdc constraints/interface.sdc
 SDC_SHIFT := constraints/shift.sdc constraints/interface.sdc
 PIN_ORDER := flow/pins/south.order
 
-export PLATFORM_DIR FLOW_DIR TOP UTILIZATION PLACE_DENSITY MAX_UTILIZATION REPAIR_HOLD REPAIR_TNS SCAN_STITCH_TCL
+export GPL_TIMING_DRIVEN PLATFORM_DIR FLOW_DIR TOP UTILIZATION PLACE_DENSITY MAX_UTILIZATION REPAIR_HOLD REPAIR_TNS SCAN_STITCH_TCL
 export SDC_FUNC SDC_SHIFT PIN_ORDER
 export CLOCK_PERIOD_PS
 export OMP_NUM_THREADS := $(THREADS)
@@ -55,7 +56,8 @@ pdn: $(FLOW_DIR)/4_pdn.odb
 global_place: $(FLOW_DIR)/5_global_place.odb
 place: $(FLOW_DIR)/6_place.odb $(REPORTS)/place_cells.txt $(REPORTS)/place.png
 
-ci-flow: global_place
+ci-flow:
+	$(MAKE) global_place GPL_TIMING_DRIVEN=0
 
 $(PLATFORM_DIR)/DERIVED: flow/derive_stack.tcl
 	tclsh flow/derive_stack.tcl $(KIT_PLATFORM) $(PLATFORM_DIR)
