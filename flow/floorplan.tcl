@@ -152,7 +152,10 @@ set halo 1.08
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set keep_out [expr {int(round($halo * $dbu))}]
-    odb::dbBox_create $inst $keep_out $keep_out $keep_out $keep_out
+    # one more row above and below, because a channel row whose rail lies just inside the grid's halo gets no
+    # strap via and fails the grid check
+    set keep_out_y [expr {int(round(($halo + $row_height) * $dbu))}]
+    odb::dbBox_create $inst $keep_out $keep_out_y $keep_out $keep_out_y
     $inst setPlacementStatus FIRM
   }
 }
