@@ -51,6 +51,7 @@ module evq
   logic front_busy;
   logic [LANES-1:0] arc_valid;
   arc_t arc [LANES];
+  logic [TIME_BITS-1:0] arc_time [LANES];
   logic [LANES-1:0] lane_release;
   logic net_init_valid;
   logic [NET_BITS-1:0] net_init_net;
@@ -83,6 +84,7 @@ module evq
     .front_busy(front_busy),
     .arc_valid(arc_valid),
     .arc(arc),
+    .arc_time(arc_time),
     .lane_release(lane_release),
     .net_init_valid(net_init_valid),
     .net_init_net(net_init_net),
@@ -109,8 +111,10 @@ module evq
   logic [LANES-1:0] offer_valid;
   logic [LANES-1:0][RECORD_BITS-1:0] offer_record;
   logic [LANES-1:0][GEN_BITS-1:0] offer_gen;
-  logic [LANES-1:0][NET_BITS-1:0] decide_target;
-  logic [LANES-1:0][31:0] pending_entry;
+  logic [LANES-1:0][31:0] pending_read;
+  logic [LANES-1:0][31:0] pending_recent;
+  logic [LANES-1:0][31:0] pending_older;
+  logic [LANES-1:0][1:0] pending_use;
   logic [LANES-1:0] result_valid;
   logic [LANES-1:0][NET_BITS-1:0] result_target;
   logic [LANES-1:0][AGE_BITS-1:0] result_age;
@@ -135,6 +139,7 @@ module evq
       .granted_time(granted_time),
       .arc_valid(arc_valid[lane]),
       .arc(arc[lane]),
+      .arc_time(arc_time[lane]),
       .lane_release(lane_release[lane]),
       .entry_valid(entry_valid[lane]),
       .entry_target(entry_target[lane]),
@@ -146,8 +151,10 @@ module evq
       .offer_valid(offer_valid[lane]),
       .offer_record(offer_record[lane]),
       .offer_gen(offer_gen[lane]),
-      .decide_target(decide_target[lane]),
-      .pending_entry(pending_entry[lane]),
+      .pending_read(pending_read[lane]),
+      .pending_recent(pending_recent[lane]),
+      .pending_older(pending_older[lane]),
+      .pending_use(pending_use[lane]),
       .result_valid(result_valid[lane]),
       .result_target(result_target[lane]),
       .result_age(result_age[lane]),
@@ -174,6 +181,7 @@ module evq
   logic [WHEEL_BANKS-1:0] low_request;
   logic [PENDING_BANKS-1:0] bank_grant;
   logic [PENDING_BANKS-1:0] bank_deciding;
+  logic [PENDING_BANKS-1:0][LANES-1:0] result_lane;
   logic clear_start;
   logic clear_active;
   logic scrub_idle;
@@ -197,9 +205,10 @@ module evq
     .offer_valid(offer_valid),
     .offer_record(offer_record),
     .offer_gen(offer_gen),
-    .decide_target(decide_target),
-    .pending_entry(pending_entry),
-    .result_valid(result_valid),
+    .pending_read(pending_read),
+    .pending_recent(pending_recent),
+    .pending_older(pending_older),
+    .pending_use(pending_use),
     .result_target(result_target),
     .result_write(result_write),
     .result_entry(result_entry),
@@ -210,6 +219,7 @@ module evq
     .low_request(low_request),
     .bank_grant(bank_grant),
     .bank_deciding(bank_deciding),
+    .result_lane(result_lane),
     .net_init_valid(net_init_valid),
     .net_init_net(net_init_net),
     .net_init_value(net_init_value),
@@ -250,7 +260,6 @@ module evq
       .scan_en(scan_en),
       .granted_time(granted_time),
       .flush(flush),
-      .result_valid(result_valid),
       .result_target(result_target),
       .result_age(result_age),
       .result_kind(result_kind),
@@ -262,6 +271,7 @@ module evq
       .result_cancel(result_cancel),
       .result_cancel_record(result_cancel_record),
       .result_give_back(result_give_back),
+      .result_lane({result_lane[bank+4], result_lane[bank]}),
       .low_request(low_request[bank]),
       .bank_grant({bank_grant[bank+4], bank_grant[bank]}),
       .bank_deciding({bank_deciding[bank+4], bank_deciding[bank]}),

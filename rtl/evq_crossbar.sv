@@ -19,10 +19,11 @@ module evq_crossbar
   output logic [LANES-1:0][RECORD_BITS-1:0] offer_record,
   output logic [LANES-1:0][GEN_BITS-1:0] offer_gen,
 
-  input  logic [LANES-1:0][NET_BITS-1:0] decide_target,
-  output logic [LANES-1:0][31:0] pending_entry,
+  output logic [LANES-1:0][31:0] pending_read,
+  output logic [LANES-1:0][31:0] pending_recent,
+  output logic [LANES-1:0][31:0] pending_older,
+  output logic [LANES-1:0][1:0] pending_use,
 
-  input  logic [LANES-1:0] result_valid,
   input  logic [LANES-1:0][NET_BITS-1:0] result_target,
   input  logic [LANES-1:0] result_write,
   input  logic [LANES-1:0][31:0] result_entry,
@@ -34,6 +35,7 @@ module evq_crossbar
   output logic [WHEEL_BANKS-1:0] low_request,
   output logic [PENDING_BANKS-1:0] bank_grant,
   output logic [PENDING_BANKS-1:0] bank_deciding,
+  output logic [PENDING_BANKS-1:0][LANES-1:0] result_lane,
 
   input  logic net_init_valid,
   input  logic [NET_BITS-1:0] net_init_net,
@@ -72,19 +74,30 @@ module evq_crossbar
   logic [LANES-1:0] blocked;
   logic [LANES-1:0] request;
 
+  // the head is queue slot 0 when the queue holds an arc, otherwise the arriving arc, so the rule is evaluated for
+  // both and the result picked by the queue state
+  logic [LANES-1:0][1:0] candidate_blocked;
+  logic [LANES-1:0][1:0] candidate_ready;
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       head_bank[lane] = head_target[lane][2:0];
-      blocked[lane] = 1'b0;
-      for (int other = 0; other < LANES; other++) begin
-        for (int slot = 0; slot <= LANE_DEPTH; slot++) begin
-          if ((other != lane) && entry_valid[other][slot] && (entry_target[other][slot] == head_target[lane])
-              && older(entry_age[other][slot], head_age[lane])) begin
-            blocked[lane] = 1'b1;
+      for (int pick = 0; pick < 2; pick++) begin
+        candidate_blocked[lane][pick] = 1'b0;
+        for (int other = 0; other < LANES; other++) begin
+          for (int slot = 0; slot <= LANE_DEPTH; slot++) begin
+            if ((other != lane) && entry_valid[other][slot]
+                && (entry_target[other][slot] == entry_target[lane][pick * LANE_DEPTH])
+                && older(entry_age[other][slot], entry_age[lane][pick * LANE_DEPTH])) begin
+              candidate_blocked[lane][pick] = 1'b1;
+            end
           end
         end
+        candidate_ready[lane][pick] = bank_ready[entry_target[lane][pick * LANE_DEPTH][2:0]];
       end
-      request[lane] = head_valid[lane] && !blocked[lane] && bank_ready[head_bank[lane]] && !clear_active;
+      blocked[lane] = entry_valid[lane][0] ? candidate_blocked[lane][0] : candidate_blocked[lane][1];
+      request[lane] = head_valid[lane] && !blocked[lane] && !clear_active
+                      && (entry_valid[lane][0] ? candidate_ready[lane][0] : candidate_ready[lane][1]);
     end
   end
 
@@ -159,13 +172,26 @@ module evq_crossbar
   logic [PENDING_BANKS-1:0][WORD_BITS-1:0] scrub_word;
   logic [PENDING_BANKS-1:0] scrub_grant;
 
+  // net init and scrub yield to every lane head that wants the bank, granted or not, which keeps the lane grant
+  // out of their path
+  logic [PENDING_BANKS-1:0] bank_wanted;
+
+  always_comb begin
+    bank_wanted = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (head_valid[lane]) begin
+        bank_wanted[head_bank[lane]] = 1'b1;
+      end
+    end
+  end
+
   assign init_bank = net_init_net[2:0];
-  assign init_grant = net_init_valid && !clear_active && !bank_grant[init_bank];
+  assign init_grant = net_init_valid && !clear_active && !bank_wanted[init_bank];
   assign net_init_ready = init_grant;
 
   always_comb begin
     for (int bank = 0; bank < PENDING_BANKS; bank++) begin
-      scrub_grant[bank] = !scrub_done[bank] && !scrub_stop && !clear_active && !bank_grant[bank]
+      scrub_grant[bank] = !scrub_done[bank] && !scrub_stop && !clear_active && !bank_wanted[bank]
                           && !(init_grant && (init_bank == 3'(bank)));
     end
   end
@@ -178,6 +204,8 @@ module evq_crossbar
   logic [PENDING_BANKS-1:0][WORD_BITS-1:0] word;
   logic [PENDING_BANKS-1:0][63:0] read_data;
   logic [PENDING_BANKS-1:0][63:0] forward;
+  logic [PENDING_BANKS-1:0] bank_recent;
+  logic [PENDING_BANKS-1:0] bank_older;
   logic [PENDING_BANKS-1:0] hold_write;
   logic [PENDING_BANKS-1:0][WORD_BITS-1:0] hold_word;
   logic [PENDING_BANKS-1:0][1:0] hold_half;
@@ -194,6 +222,7 @@ module evq_crossbar
   logic [NET_BITS-1:0] init_decide_net;
   logic init_decide_value;
   logic init_write;
+  logic [PENDING_BANKS-1:0] init_write_bank;
   logic [NET_BITS-1:0] init_write_net;
   logic init_write_value;
 
@@ -217,28 +246,70 @@ module evq_crossbar
       init_write_net <= init_decide_net;
       init_write_value <= init_decide_value;
     end
+    for (int bank = 0; bank < PENDING_BANKS; bank++) begin
+      init_write_bank[bank] <= init_decide && (init_decide_net[2:0] == 3'(bank));
+    end
   end
 
+  // lane that reads each bank, and the one whose result writes it two edges later
+  logic [PENDING_BANKS-1:0][LANES-1:0] access_lane;
+  logic [PENDING_BANKS-1:0][LANES-1:0] write_lane;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_lane <= '0;
+      write_lane <= '0;
+    end
+    else begin
+      for (int bank = 0; bank < PENDING_BANKS; bank++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          access_lane[bank][lane] <= grant[lane] && (head_bank[lane] == 3'(bank));
+        end
+      end
+      write_lane <= access_lane;
+    end
+  end
+
+  assign result_lane = write_lane;
+
   // write port sources, one per bank and cycle
+  logic [PENDING_BANKS-1:0] lane_write;
+  logic [PENDING_BANKS-1:0][WORD_BITS-1:0] lane_word;
+  logic [PENDING_BANKS-1:0] lane_high;
+  logic [PENDING_BANKS-1:0][31:0] lane_entry;
+
+  always_comb begin
+    for (int bank = 0; bank < PENDING_BANKS; bank++) begin
+      lane_write[bank] = 1'b0;
+      lane_word[bank] = '0;
+      lane_high[bank] = 1'b0;
+      lane_entry[bank] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_write[bank] = lane_write[bank] | (write_lane[bank][lane] & result_write[lane]);
+        lane_word[bank] = lane_word[bank] | ({WORD_BITS{write_lane[bank][lane]}} & result_target[lane][9:3]);
+        lane_high[bank] = lane_high[bank] | (write_lane[bank][lane] & result_target[lane][10]);
+        lane_entry[bank] = lane_entry[bank] | ({32{write_lane[bank][lane]}} & result_entry[lane]);
+      end
+    end
+  end
+
   always_comb begin
     for (int bank = 0; bank < PENDING_BANKS; bank++) begin
       write_valid[bank] = scrub_write[bank];
       write_word[bank] = scrub_write_word[bank];
       write_half[bank] = scrub_half[bank];
       write_data[bank] = scrub_data[bank];
-      if (init_write && (init_write_net[2:0] == 3'(bank))) begin
+      if (init_write_bank[bank]) begin
         write_valid[bank] = 1'b1;
         write_word[bank] = init_write_net[9:3];
         write_half[bank] = init_write_net[10] ? 2'b10 : 2'b01;
-        write_data[bank] = {2{2'b00, init_write_value, 29'd0}};
+        write_data[bank] = {2{3'b000, init_write_value, 28'd0}};
       end
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (result_valid[lane] && result_write[lane] && (result_target[lane][2:0] == 3'(bank))) begin
-          write_valid[bank] = 1'b1;
-          write_word[bank] = result_target[lane][9:3];
-          write_half[bank] = result_target[lane][10] ? 2'b10 : 2'b01;
-          write_data[bank] = {2{result_entry[lane]}};
-        end
+      if (lane_write[bank]) begin
+        write_valid[bank] = 1'b1;
+        write_word[bank] = lane_word[bank];
+        write_half[bank] = lane_high[bank] ? 2'b10 : 2'b01;
+        write_data[bank] = {2{lane_entry[bank]}};
       end
     end
   end
@@ -253,6 +324,12 @@ module evq_crossbar
     logic [63:0] sram_mask;
     logic recent_match;
     logic older_match;
+    logic [WORD_BITS-1:0] next_word;
+    logic [WORD_BITS-1:0] word_prev;
+    logic recent_same;
+    logic older_same;
+    logic next_recent_same;
+    logic next_older_same;
 
     always_comb begin
       lane_granted = 1'b0;
@@ -261,6 +338,23 @@ module evq_crossbar
         if (grant[lane] && (head_bank[lane] == 3'(bank))) begin
           lane_granted = 1'b1;
           read_word = head_target[lane][9:3];
+        end
+      end
+    end
+
+    // forwarding matches, compared a cycle ahead against the words of the last two accesses
+    always_comb begin
+      next_word = scrub_word[bank];
+      if (net_init_valid && (init_bank == 3'(bank))) begin
+        next_word = net_init_net[9:3];
+      end
+      next_recent_same = next_word == word[bank];
+      next_older_same = next_word == word_prev;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (grant[lane] && (head_bank[lane] == 3'(bank))) begin
+          next_word = head_target[lane][9:3];
+          next_recent_same = head_target[lane][9:3] == word[bank];
+          next_older_same = head_target[lane][9:3] == word_prev;
         end
       end
     end
@@ -286,14 +380,18 @@ module evq_crossbar
     end
 
     always_ff @(posedge clk) begin
-      if (read_enable) begin
-        word[bank] <= read_word;
-      end
+      word[bank] <= next_word;
+      word_prev <= word[bank];
+      recent_same <= next_recent_same;
+      older_same <= next_older_same;
     end
 
-    // the word written at the last two edges is not yet in the array
-    assign recent_match = write_valid[bank] && !clear_active && (write_word[bank] == word[bank]);
-    assign older_match = hold_write[bank] && (hold_word[bank] == word[bank]);
+    // the word written at the last two edges is not yet in the array. The write at this edge comes from the access
+    // of the last cycle and the held write from the one before, so only their words are compared
+    assign recent_match = write_valid[bank] && recent_same;
+    assign older_match = hold_write[bank] && older_same;
+    assign bank_recent[bank] = recent_match;
+    assign bank_older[bank] = older_match;
 
     always_comb begin
       for (int half = 0; half < 2; half++) begin
@@ -326,12 +424,29 @@ module evq_crossbar
       end
     end
 
-    // scrub both entries of the word
+    // scrub both entries of the word, judged for every source in parallel and picked by the forwarding match
     logic [1:0] stale;
+    logic [1:0] stale_read;
+    logic [1:0] stale_recent;
+    logic [1:0] stale_older;
 
     always_comb begin
       for (int half = 0; half < 2; half++) begin
-        stale[half] = forward[bank][32*half+29] && !entry_live(forward[bank][32*half +: 32], granted_time[18:0]);
+        stale_read[half] = read_data[bank][32*half+29]
+                           && !entry_live(read_data[bank][32*half +: 32], granted_time[18:0]);
+        stale_recent[half] = write_data[bank][32*half+29]
+                             && !entry_live(write_data[bank][32*half +: 32], granted_time[18:0]);
+        stale_older[half] = hold_data[bank][32*half+29]
+                            && !entry_live(hold_data[bank][32*half +: 32], granted_time[18:0]);
+        if (recent_match && write_half[bank][half]) begin
+          stale[half] = stale_recent[half];
+        end
+        else if (older_match && hold_half[bank][half]) begin
+          stale[half] = stale_older[half];
+        end
+        else begin
+          stale[half] = stale_read[half];
+        end
       end
     end
 
@@ -397,10 +512,41 @@ module evq_crossbar
     assign bank_deciding[bank] = source[bank] == SOURCE_LANE;
   end
 
-  // forwarded entry back to each deciding lane
+  // half and bank of each deciding lane, one-hot, taken at the grant
+  logic [LANES-1:0][2*PENDING_BANKS-1:0] return_select;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (grant[lane]) begin
+        return_select[lane] <= (2*PENDING_BANKS)'(1) << {head_target[lane][10], head_bank[lane]};
+      end
+    end
+  end
+
+  // the array word, the write of this edge and the held write go back separately with the match that picks one,
+  // so that the lane can decide on each before the match is known
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      pending_entry[lane] = forward[decide_target[lane][2:0]][32*decide_target[lane][10] +: 32];
+      pending_read[lane] = '0;
+      pending_recent[lane] = '0;
+      pending_older[lane] = '0;
+      pending_use[lane] = '0;
+      for (int half = 0; half < 2; half++) begin
+        for (int bank = 0; bank < PENDING_BANKS; bank++) begin
+          pending_read[lane] = pending_read[lane]
+                               | ({32{return_select[lane][PENDING_BANKS*half+bank]}} & read_data[bank][32*half +: 32]);
+          pending_recent[lane] = pending_recent[lane]
+                                 | ({32{return_select[lane][PENDING_BANKS*half+bank]}} & write_data[bank][32*half +: 32]);
+          pending_older[lane] = pending_older[lane]
+                                | ({32{return_select[lane][PENDING_BANKS*half+bank]}} & hold_data[bank][32*half +: 32]);
+          pending_use[lane][0] = pending_use[lane][0]
+                                 | (return_select[lane][PENDING_BANKS*half+bank] & bank_recent[bank]
+                                    & write_half[bank][half]);
+          pending_use[lane][1] = pending_use[lane][1]
+                                 | (return_select[lane][PENDING_BANKS*half+bank] & bank_older[bank]
+                                    & hold_half[bank][half]);
+        end
+      end
     end
   end
 

@@ -9,6 +9,7 @@ module evq_expander
   input logic clk,
   input logic rst,
   input logic scan_en,
+  input logic [TIME_BITS-1:0] granted_time,
 
   input logic [RANGE_DEPTH-1:0] range_valid,
   input logic [ARC_BITS-1:0] range_start [RANGE_DEPTH],
@@ -26,6 +27,7 @@ module evq_expander
   input logic [LANES-1:0] lane_release,
   output logic [LANES-1:0] arc_valid,
   output arc_t arc [LANES],
+  output logic [TIME_BITS-1:0] arc_time [LANES],
 
   output logic busy
 );
@@ -317,6 +319,12 @@ module evq_expander
   end
 
   logic [63:0] lane_word [LANES];
+  logic [DELAY_BITS-1:0] lane_delay [LANES];
+  logic [DELAY_BITS:0] lane_sum [LANES];
+  logic [TIME_BITS-DELAY_BITS-1:0] granted_next;
+
+  // event time G + delay as a 16-bit add, the upper half picked from G and G + 1 by its carry
+  assign granted_next = granted_time[TIME_BITS-1:DELAY_BITS] + 1'b1;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -326,6 +334,8 @@ module evq_expander
           lane_word[l] = lane_word[l] | delay_data[b];
         end
       end
+      lane_delay[l] = lane_value[l] ? lane_word[l][15:0] : lane_word[l][31:16];
+      lane_sum[l] = {1'b0, granted_time[DELAY_BITS-1:0]} + {1'b0, lane_delay[l]};
     end
   end
 
@@ -338,6 +348,8 @@ module evq_expander
       arc[l].rise <= lane_word[l][15:0];
       arc[l].fall <= lane_word[l][31:16];
       arc[l].reject <= lane_word[l][47:32];
+      arc_time[l] <= {lane_sum[l][DELAY_BITS] ? granted_next : granted_time[TIME_BITS-1:DELAY_BITS],
+                      lane_sum[l][DELAY_BITS-1:0]};
     end
   end
 

@@ -21,6 +21,7 @@ module evq_front
 
   output logic [LANES-1:0] arc_valid,
   output arc_t arc [LANES],
+  output logic [TIME_BITS-1:0] arc_time [LANES],
   input logic [LANES-1:0] lane_release,
 
   output logic net_init_valid,
@@ -227,6 +228,7 @@ module evq_front
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
+    .granted_time(granted_time),
     .range_valid(range_valid),
     .range_start(range_start),
     .range_left(range_left),
@@ -241,6 +243,7 @@ module evq_front
     .lane_release(lane_release),
     .arc_valid(arc_valid),
     .arc(arc),
+    .arc_time(arc_time),
     .busy(expander_busy)
   );
 

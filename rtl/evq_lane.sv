@@ -8,6 +8,7 @@ module evq_lane
 
   input  logic arc_valid,
   input  arc_t arc,
+  input  logic [TIME_BITS-1:0] arc_time,
   output logic lane_release,
 
   output logic [LANE_DEPTH:0] entry_valid,
@@ -22,8 +23,10 @@ module evq_lane
   input  logic [RECORD_BITS-1:0] offer_record,
   input  logic [GEN_BITS-1:0] offer_gen,
 
-  output logic [NET_BITS-1:0] decide_target,
-  input  logic [31:0] pending_entry,
+  input  logic [31:0] pending_read,
+  input  logic [31:0] pending_recent,
+  input  logic [31:0] pending_older,
+  input  logic [1:0] pending_use,
 
   output logic result_valid,
   output logic [NET_BITS-1:0] result_target,
@@ -53,8 +56,8 @@ module evq_lane
     logic [NET_BITS-1:0] target;
     logic value;
     logic inertial;
-    logic [DELAY_BITS-1:0] reject;
     logic [TIME_BITS-1:0] event_time;
+    logic [PENDING_TIME_BITS-1:0] limit;
     logic due;
     logic in_window;
   } lane_entry_t;
@@ -68,8 +71,8 @@ module evq_lane
   assign arriving.target = arc.target;
   assign arriving.value = arc.value;
   assign arriving.inertial = arc.inertial;
-  assign arriving.reject = arc.reject;
-  assign arriving.event_time = granted_time + TIME_BITS'(arriving_delay);
+  assign arriving.event_time = arc_time;
+  assign arriving.limit = arc_time[PENDING_TIME_BITS-1:0] - PENDING_TIME_BITS'(arc.reject);
   assign arriving.due = arriving_delay == '0;
   assign arriving.in_window = arriving_delay[DELAY_BITS-1:6] == '0;
 
@@ -150,6 +153,7 @@ module evq_lane
   logic decide_offer_valid;
   logic [RECORD_BITS-1:0] decide_offer_record;
   logic [GEN_BITS-1:0] decide_offer_gen;
+  logic [PENDING_TIME_BITS-1:0] decide_limit;
 
   evq_clock_gate u_decide_gate (
     .clk(clk),
@@ -160,6 +164,7 @@ module evq_lane
 
   always_ff @(posedge decide_clk) begin
     decide <= head;
+    decide_limit <= head.limit;
     decide_offer_valid <= offer_valid;
     decide_offer_record <= offer_record;
     decide_offer_gen <= offer_gen;
@@ -174,15 +179,14 @@ module evq_lane
     end
   end
 
-  assign decide_target = decide.target;
-
-  // pending entry fields
-  logic pending_valid;
-  logic pending_value;
+  // pending entry compares, one set for each source of the entry
+  logic [2:0][31:0] candidate;
+  logic [2:0] candidate_live;
+  logic [2:0] candidate_narrow;
+  logic [2:0] candidate_earlier;
+  logic [2:0] candidate_same;
+  logic [1:0] pick;
   logic [RECORD_BITS-1:0] pending_record;
-  logic [PENDING_TIME_BITS-1:0] pending_time;
-  logic [PENDING_TIME_BITS-1:0] ahead;
-  logic [PENDING_TIME_BITS-1:0] difference;
   logic live;
   logic narrow;
   logic earlier;
@@ -192,20 +196,37 @@ module evq_lane
   logic overflow;
   logic direct;
 
-  assign pending_valid = pending_entry[29];
-  assign pending_value = pending_entry[28];
-  assign pending_record = pending_entry[27:21];
-  assign pending_time = pending_entry[18:0];
+  assign candidate[0] = pending_read;
+  assign candidate[1] = pending_recent;
+  assign candidate[2] = pending_older;
 
-  // pulse compare
-  assign ahead = pending_time - granted_time[PENDING_TIME_BITS-1:0];
-  assign live = pending_valid && (ahead != '0) && !ahead[PENDING_TIME_BITS-1];
-  assign difference = decide.event_time[PENDING_TIME_BITS-1:0] - pending_time;
-  assign narrow = difference[18] || ((difference[17:16] == 2'b00) && (difference[15:0] < decide.reject));
-  assign earlier = difference[18] || (difference == '0);
+  // pulse compare, T - Tp below r with T - r carried by the arc so that one subtraction follows the read
+  always_comb begin
+    for (int source = 0; source < 3; source++) begin
+      logic [PENDING_TIME_BITS-1:0] pending_time;
+      logic [PENDING_TIME_BITS-1:0] ahead;
+      logic [PENDING_TIME_BITS-1:0] difference;
+      logic [PENDING_TIME_BITS-1:0] beyond;
+      pending_time = candidate[source][18:0];
+      ahead = pending_time - granted_time[PENDING_TIME_BITS-1:0];
+      difference = decide.event_time[PENDING_TIME_BITS-1:0] - pending_time;
+      beyond = decide_limit - pending_time;
+      candidate_live[source] = candidate[source][29] && (ahead != '0) && !ahead[PENDING_TIME_BITS-1];
+      candidate_narrow[source] = difference[18] || beyond[18];
+      candidate_earlier[source] = difference[18] || (decide.event_time[PENDING_TIME_BITS-1:0] == pending_time);
+      candidate_same[source] = decide.value == candidate[source][28];
+    end
+  end
+
+  // forwarded write of this edge first, then the held one, then the array word
+  assign pick = pending_use[0] ? 2'd1 : (pending_use[1] ? 2'd2 : 2'd0);
+  assign live = candidate_live[pick];
+  assign narrow = candidate_narrow[pick];
+  assign earlier = candidate_earlier[pick];
+  assign same = candidate_same[pick];
+  assign pending_record = candidate[pick][27:21];
 
   // rows 1 to 6
-  assign same = decide.value == pending_value;
   assign reject_row = live && decide.inertial && narrow;
   assign need_record = !same && !decide.due && !reject_row;
   assign overflow = need_record && !decide_offer_valid;

@@ -121,7 +121,6 @@ module evq_timesync
       granted_time <= '0;
       ts_req <= 1'b0;
       ts_req_time <= '0;
-      grant_time <= '0;
       seen <= '0;
       issued <= 1'b0;
       settle <= '0;
@@ -162,7 +161,6 @@ module evq_timesync
           if (grant_taken) begin
             state <= GRANTED;
             ts_req <= 1'b0;
-            grant_time <= ts_gnt_time;
           end
         end
         default: begin
@@ -171,6 +169,17 @@ module evq_timesync
           granted_time <= (grant_time < ts_req_time) ? grant_time : ts_req_time;
         end
       endcase
+    end
+  end
+
+  // the granted time is sampled in every request cycle and used only after a grant is taken, so the port goes
+  // straight to the register without the grant compare in front of it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_time <= '0;
+    end
+    else if (state == REQUEST) begin
+      grant_time <= ts_gnt_time;
     end
   end
 

@@ -10,7 +10,6 @@ module evq_wheel_bank
   input  logic [TIME_BITS-1:0] granted_time,
   input  logic flush,
 
-  input  logic [LANES-1:0] result_valid,
   input  logic [LANES-1:0][NET_BITS-1:0] result_target,
   input  logic [LANES-1:0][AGE_BITS-1:0] result_age,
   input  logic [LANES-1:0][1:0] result_kind,
@@ -22,6 +21,7 @@ module evq_wheel_bank
   input  logic [LANES-1:0] result_cancel,
   input  logic [LANES-1:0][RECORD_BITS-1:0] result_cancel_record,
   input  logic [LANES-1:0] result_give_back,
+  input  logic [1:0][LANES-1:0] result_lane,
 
   input  logic low_request,
   input  logic [1:0] bank_grant,
@@ -144,8 +144,18 @@ module evq_wheel_bank
     return found[0] ? index[0] : 6'd0;
   endfunction
 
+  // local copy of G[5:0], a cycle late. The bucket of the old G is empty when G moves, so the late cycle
+  // dequeues nothing
   logic [5:0] now_bucket;
-  assign now_bucket = granted_time[5:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      now_bucket <= '0;
+    end
+    else begin
+      now_bucket <= granted_time[5:0];
+    end
+  end
 
   // decisions of pending banks BANK (low) and BANK + 4 (high)
   logic [1:0] side_valid;
@@ -164,23 +174,28 @@ module evq_wheel_bank
     side_give_back = '0;
     side_record = '0;
     side_insert = '0;
+    // result_lane is one-hot per side, registered by the crossbar at the grant
     for (int side = 0; side < 2; side++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (result_valid[lane] && (result_target[lane][2:0] == 3'(BANK + 4 * side))) begin
+        if (result_lane[side][lane]) begin
           side_valid[side] = 1'b1;
-          side_age[side] = result_age[lane];
-          side_cancel[side] = result_cancel[lane];
-          side_cancel_record[side] = result_cancel_record[lane];
-          side_give_back[side] = result_give_back[lane];
-          side_record[side] = result_record[lane];
-          side_insert[side].kind = result_kind[lane];
-          side_insert[side].net = result_target[lane];
-          side_insert[side].value = result_value[lane];
-          side_insert[side].event_time = result_time[lane];
-          side_insert[side].in_window = result_in_window[lane];
-          side_insert[side].record = result_record[lane];
-          side_insert[side].gen = result_gen[lane];
         end
+        side_age[side] = side_age[side] | ({AGE_BITS{result_lane[side][lane]}} & result_age[lane]);
+        side_cancel[side] = side_cancel[side] | (result_lane[side][lane] & result_cancel[lane]);
+        side_cancel_record[side] = side_cancel_record[side]
+                                   | ({RECORD_BITS{result_lane[side][lane]}} & result_cancel_record[lane]);
+        side_give_back[side] = side_give_back[side] | (result_lane[side][lane] & result_give_back[lane]);
+        side_record[side] = side_record[side] | ({RECORD_BITS{result_lane[side][lane]}} & result_record[lane]);
+        side_insert[side].kind = side_insert[side].kind | ({2{result_lane[side][lane]}} & result_kind[lane]);
+        side_insert[side].net = side_insert[side].net | ({NET_BITS{result_lane[side][lane]}} & result_target[lane]);
+        side_insert[side].value = side_insert[side].value | (result_lane[side][lane] & result_value[lane]);
+        side_insert[side].event_time = side_insert[side].event_time
+                                       | ({TIME_BITS{result_lane[side][lane]}} & result_time[lane]);
+        side_insert[side].in_window = side_insert[side].in_window
+                                      | (result_lane[side][lane] & result_in_window[lane]);
+        side_insert[side].record = side_insert[side].record
+                                   | ({RECORD_BITS{result_lane[side][lane]}} & result_record[lane]);
+        side_insert[side].gen = side_insert[side].gen | ({GEN_BITS{result_lane[side][lane]}} & result_gen[lane]);
       end
     end
   end
@@ -209,7 +224,9 @@ module evq_wheel_bank
   logic walk_needed;
   logic walk_active;
   logic walk_pending;
+  logic walk_link;
   logic [RECORD_BITS-1:0] walk_record;
+  record_t walk_data;
   logic [TIME_BITS-1:0] far_ahead;
 
   assign holds_due = due_valid || dequeue_pending || walk_needed || walk_active;
@@ -234,7 +251,7 @@ module evq_wheel_bank
   assign other_space = (fifo_count < 3'(FIFO_DEPTH)) && !dequeue_pending;
   assign marker_space = other_space;
 
-  // far walk
+  // far walk, two cycles a record: the record read out is registered and relinked in the next cycle
   logic walk_start;
   logic walk_step;
   logic walk_in_window;
@@ -242,20 +259,22 @@ module evq_wheel_bank
 
   assign far_ahead = far_min - granted_time;
   assign walk_start = walk_needed && !walk_active && !dequeue_pending && !flush;
-  assign walk_step = walk_pending && !flush;
-  assign walk_in_window = (read_record.event_time - granted_time) < TIME_BITS'(64);
-  assign walk_continue = walk_step && read_record.has_next;
+  assign walk_step = walk_link && !flush;
+  assign walk_in_window = (walk_data.event_time - granted_time) < TIME_BITS'(64);
+  assign walk_continue = walk_step && walk_data.has_next;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       walk_needed <= 1'b0;
       walk_active <= 1'b0;
       walk_pending <= 1'b0;
+      walk_link <= 1'b0;
     end
     else begin
       walk_needed <= far_valid && (far_ahead < TIME_BITS'(64)) && !walk_start && !walk_active;
-      walk_active <= walk_start || (walk_active && !(walk_step && !read_record.has_next));
+      walk_active <= walk_start || (walk_active && !(walk_step && !walk_data.has_next));
       walk_pending <= walk_start || walk_continue;
+      walk_link <= walk_pending;
     end
   end
 
@@ -264,7 +283,13 @@ module evq_wheel_bank
       walk_record <= far_head;
     end
     else if (walk_continue) begin
-      walk_record <= read_record.next;
+      walk_record <= walk_data.next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_pending) begin
+      walk_data <= read_record;
     end
   end
 
@@ -319,19 +344,19 @@ module evq_wheel_bank
   record_t write_record;
   logic [5:0] walk_bucket;
 
-  assign walk_bucket = read_record.event_time[5:0];
+  assign walk_bucket = walk_data.event_time[5:0];
   assign read_enable = walk_start || walk_continue || dequeue_issue;
-  assign read_address = walk_start ? far_head : (walk_continue ? read_record.next : dequeue_address);
+  assign read_address = walk_start ? far_head : (walk_continue ? walk_data.next : dequeue_address);
   assign write_enable = walk_step || insert_write;
   assign write_address = walk_step ? walk_record : head.record;
 
   always_comb begin
     write_record = '0;
     if (walk_step) begin
-      write_record.gen = read_record.gen;
-      write_record.net = read_record.net;
-      write_record.value = read_record.value;
-      write_record.event_time = read_record.event_time;
+      write_record.gen = walk_data.gen;
+      write_record.net = walk_data.net;
+      write_record.value = walk_data.value;
+      write_record.event_time = walk_data.event_time;
       if (walk_in_window) begin
         write_record.has_next = bucket_valid[walk_bucket];
         write_record.next = bucket_head[walk_bucket];
@@ -419,8 +444,8 @@ module evq_wheel_bank
   always_ff @(posedge clk) begin
     if (walk_step && !walk_in_window) begin
       far_head <= walk_record;
-      if (!far_valid || (read_record.event_time < far_min)) begin
-        far_min <= read_record.event_time;
+      if (!far_valid || (walk_data.event_time < far_min)) begin
+        far_min <= walk_data.event_time;
       end
     end
     else if (insert_write && !head.in_window) begin
@@ -446,9 +471,23 @@ module evq_wheel_bank
   logic record_pending;
   logic [3:0] credit;
 
-  assign free_any = |free_map;
-  assign free_low = lowest_set(free_map);
-  assign free_high = highest_set(free_map);
+  // a record put in a slot leaves the free map one edge later, so the grant does not reach the map. Until then
+  // the registered fill masks it from the encoders
+  logic [1:0] filled;
+  logic [127:0] free_view;
+
+  always_comb begin
+    free_view = free_map;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (filled[slot]) begin
+        free_view[slot_record[slot]] = 1'b0;
+      end
+    end
+  end
+
+  assign free_any = |free_view;
+  assign free_low = lowest_set(free_view);
+  assign free_high = highest_set(free_view);
 
   // the low pending bank takes slot 0 first, and a lone offer goes high only while low has no request
   always_comb begin
@@ -479,11 +518,13 @@ module evq_wheel_bank
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       slot_valid <= '0;
+      filled <= '0;
     end
     else begin
       for (int slot = 0; slot < 2; slot++) begin
         slot_valid[slot] <= fill[slot] || (slot_valid[slot] && !slot_taken[slot]);
       end
+      filled <= fill;
     end
   end
 
@@ -504,7 +545,7 @@ module evq_wheel_bank
     end
     else begin
       for (int record = 0; record < RECORDS; record++) begin
-        if ((fill[0] && (free_low == 7'(record))) || (fill[1] && (free_high == 7'(record)))) begin
+        if ((filled[0] && (slot_record[0] == 7'(record))) || (filled[1] && (slot_record[1] == 7'(record)))) begin
           free_map[record] <= 1'b0;
         end
         if (dequeue_step && (dequeue_record == 7'(record))) begin
@@ -536,8 +577,9 @@ module evq_wheel_bank
     end
   end
 
-  // an arc without a record waits while one can still come free
-  assign record_pending = (|slot_valid) || free_any || (|bank_deciding) || (|side_valid) || holds_due;
+  // an arc without a record waits while one can still come free. A record masked from the encoders sits in a
+  // valid slot, so the unmasked map serves here
+  assign record_pending = (|slot_valid) || (|free_map) || (|bank_deciding) || (|side_valid) || holds_due;
   // both pending banks can be granted in one cycle, so the high one waits for a second credit
   assign bank_ready[0] = (credit >= 4'd1) && (offer_valid[0] || !record_pending);
   assign bank_ready[1] = (credit >= 4'd2) && (offer_valid[1] || !record_pending);
@@ -738,7 +780,16 @@ module evq_wheel_bank
   logic [5:0] upper_bucket;
   logic [5:0] wrap_bucket;
 
-  assign upper_valid = bucket_valid & ({64{1'b1}} << now_bucket);
+  // the mask and the next epoch follow G a cycle late, and G never changes within two cycles of a request
+  logic [63:0] upper_mask;
+  logic [TIME_BITS-7:0] next_epoch;
+
+  always_ff @(posedge clk) begin
+    upper_mask <= {64{1'b1}} << granted_time[5:0];
+    next_epoch <= granted_time[TIME_BITS-1:6] + 1'b1;
+  end
+
+  assign upper_valid = bucket_valid & upper_mask;
   assign upper_bucket = first_bucket(upper_valid);
   assign wrap_bucket = first_bucket(bucket_valid);
 
@@ -752,7 +803,7 @@ module evq_wheel_bank
     end
     else if (|bucket_valid) begin
       scan_valid = 1'b1;
-      scan_time = {granted_time[TIME_BITS-1:6] + 1'b1, wrap_bucket};
+      scan_time = {next_epoch, wrap_bucket};
     end
     else begin
       scan_valid = far_valid;
@@ -784,7 +835,7 @@ module evq_wheel_bank
       settled <= 1'b0;
     end
     else begin
-      settled <= !(dequeue_step || walk_step || walk_start || flush);
+      settled <= !(dequeue_step || walk_step || walk_pending || walk_start || flush);
     end
   end
 
