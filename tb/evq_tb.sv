@@ -1181,6 +1181,28 @@ module evq_tb;
     end
   endtask
 
+  // a record of one time rewritten 128 times per net, one net per pending bank and wheel bank in each pass: every
+  // event cancels the one before (row 5), so the decisions of one pending bank use every record of its wheel bank
+  // and exactly one event per net is left at the end
+  task automatic record_turnover();
+    for (int pass = 0; pass < 2; pass++) begin
+      settle();
+      for (int b = 0; b < 4; b++)
+        chain(0, RESERVED_NET + 24 + b, RESERVED_ARC + 216 + b, RESERVED_NET + 16 + 4 * pass + b, 0, 10, 10, 0);
+      wait_quiet();
+      for (int k = 0; k < 128; k++)
+        for (int b = 0; b < 4; b++)
+          send_net_change(b % 2, RESERVED_NET + 24 + b, 1'(k % 2) ^ toward(RESERVED_NET + 16 + 4 * pass + b),
+                          model.granted);
+      release_step();
+      wait_request();
+      for (int b = 0; b < 4; b++)
+        if (model.held_count(b) != 128)
+          fail($sformatf("record turnover left %0d records in bank %0d", model.held_count(b), b));
+    end
+    settle();
+  endtask
+
   task automatic test_transport();
     step_arc_t sequences [$][$];
     boot(12, 1, 1, 32, 5, 0, 20);
@@ -1194,6 +1216,7 @@ module evq_tb;
     run_sequences(sequences, 0);
     run_sequences(sequences, 1);
     shared_ranges(8);
+    record_turnover();
     hammer(0, 30);
     background(10);
   endtask
@@ -1285,13 +1308,73 @@ module evq_tb;
     wait_request();
   endtask
 
-  // a quiet net across a large time advance, then an inertial arc
+  // one record per step, 63 units ahead and granted exactly, so that its bucket walks down through the wrapped
+  // window of each bank in turn. The inertial limit is wider than the delay, and the pending entry of the target
+  // holds the time of the record just issued, which is not live.
+  task automatic bucket_walk();
+    for (int b = 0; b < 4; b++) begin
+      int source = RESERVED_NET + 24 + b;
+      int target = RESERVED_NET + 36 + b;
+      settle();
+      chain(0, source, RESERVED_ARC + 208 + b, target, 1, 63, 63, 100);
+      // two scrubber passes at this time move the time limit out of the way
+      wait_quiet();
+      ticks(400);
+      for (int k = 0; k < 65; k++) begin
+        bit [31:0] expected = model.granted + 32'd63;
+        send_net_change(k % 2, source, toward(target), model.granted);
+        // step-done follows late, so the request carries the bank's scan and not the time of the insert
+        while (!queues_empty())
+          tick();
+        ticks(15);
+        release_step();
+        wait_request();
+        if (requested != expected)
+          fail($sformatf("bank %0d holds one record at %0d, request %0d", b, expected, requested));
+        grant_now(expected);
+        wait_reply_phase();
+      end
+      release_step();
+    end
+  endtask
+
+  // step-done for G on both streams with a time base right behind it on stream 0. Once the time base is taken it
+  // is in flight, so the next request needs step-done at the new time.
+  task automatic time_base_behind_done();
+    bit [31:0] next;
+    for (int k = 0; k < 4; k++) begin
+      settle();
+      next = model.granted + 32'(700 * (k + 1));
+      pairs_sent++;
+      send_step_done(1, model.granted);
+      send_step_done(0, model.granted);
+      send_time_base(0, next, 2'd1);
+      if (k % 2 == 1)
+        send_net_init(1, RESERVED_NET + 58, 1'(k / 2));
+      while (model.granted != next) begin
+        tick();
+        if (ts_req && model.granted != next)
+          grant_now(model.granted + 1);
+      end
+      ticks(150);
+      release_step();
+      wait_request();
+    end
+  endtask
+
+  // a quiet net across a large time advance, then an inertial arc. The same source drives one net in word 0 and
+  // one in word 127 of every pending bank, so that every scrubber has to reach both ends of its bank.
   task automatic quiet_net_alias();
     int source = RESERVED_NET + 30;
     int x = RESERVED_NET + 62;
     bit [31:0] target;
     settle();
-    chain(0, source, RESERVED_ARC + 200, x, 1, 10, 10, 2000);
+    set_fanout(0, source, 17, RESERVED_ARC + 184);
+    for (int k = 0; k < 16; k++) begin
+      set_arc(0, RESERVED_ARC + 184 + k, k < 8 ? 1024 + k : 1008 + k, 1, 10, 10, 2000);
+      send_net_init(0, k < 8 ? 1024 + k : 1008 + k, 0);
+    end
+    set_arc(0, RESERVED_ARC + 200, x, 1, 10, 10, 2000);
     send_net_init(0, x, 0);
     wait_quiet();
     send_net_change(0, source, 1, model.granted);
@@ -1346,6 +1429,8 @@ module evq_tb;
     quiet_net_alias();
     due_now_behind_record();
     early_step_done();
+    bucket_walk();
+    time_base_behind_done();
 
     grant_mode = GRANT_MIXED;
     reply_percent = 60;
@@ -1482,6 +1567,80 @@ module evq_tb;
       ready_percent[k] = 100;
     drain_wheel();
     grant_now(model.granted + 1);
+    far_walk_beside_buckets();
+    give_back_full_bank();
+    grant_now(model.granted + 1);
+  endtask
+
+  // every bank holds one record in each bucket from G + 1 to G + 63 and seven far records behind them. Each
+  // exact grant then walks the far list while the other buckets are full, and the walk may only link its own
+  // bucket.
+  task automatic far_walk_beside_buckets();
+    int saved_mode = grant_mode;
+    settle();
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 3; s++)
+        set_fanout(0, RESERVED_NET + 16 + 3 * b + s, s == 0 ? 24 : 23, 200 + 70 * b + (s == 0 ? 0 : 1 + 23 * s));
+      for (int r = 0; r < 70; r++) begin
+        set_arc(r % 2, 200 + 70 * b + r, 4 * (256 + r) + b, 0, r + 1, r + 1, 0);
+        send_net_init(r % 2, 4 * (256 + r) + b, 0);
+      end
+    end
+    wait_quiet();
+    for (int b = 0; b < 4; b++)
+      for (int s = 0; s < 3; s++)
+        send_net_change(s % 2, RESERVED_NET + 16 + 3 * b + s, 1, model.granted);
+    release_step();
+    grant_mode = GRANT_EXACT;
+    drain_wheel();
+    grant_mode = saved_mode;
+  endtask
+
+  // bank 1 holds 127 records, so its last free record sits in an offer slot. An arc that is dropped (row 1) takes
+  // that offer and gives the record back while the next arc to the bank waits for it. The record is free again,
+  // so the waiting arc must be scheduled and not dropped.
+  task automatic give_back_full_bank();
+    settle();
+    for (int j = 0; j < 8; j++) begin
+      set_fanout(0, RESERVED_NET + j, j == 7 ? 15 : 16, 16 * j);
+      for (int i = 0; i < 16; i++)
+        set_arc(j % 2, 16 * j + i, 4 * (16 * j + i) + 1, 0, 300, 300, 0);
+    end
+    for (int k = 0; k < 128; k++)
+      send_net_init(k % 2, 4 * k + 1, 0);
+    wait_quiet();
+    for (int j = 0; j < 8; j++)
+      send_net_change(j % 2, RESERVED_NET + j, 1, model.granted);
+    release_step();
+    wait_request();
+    if (model.held_count(1) != 127)
+      fail($sformatf("fill left %0d records in bank 1", model.held_count(1)));
+    for (int trial = 0; trial < 4; trial++) begin
+      int dropped = 601 + 4 * (trial % 2) + 16 * trial;
+      bit [31:0] due;
+      grant_now(model.granted + 1);
+      wait_reply_phase();
+      set_fanout(trial % 2, RESERVED_NET + 13, 2, 150);
+      set_arc(trial % 2, 150, dropped, 0, 5, 5, 0);
+      set_arc(trial % 2, 151, dropped + 8, 0, 5, 5, 0);
+      chain(trial % 2, RESERVED_NET + 14, 152, dropped, 0, 0, 0, 0);
+      send_net_init(0, dropped, 0);
+      send_net_init(1, dropped + 8, 0);
+      wait_quiet();
+      send_net_change(trial % 2, RESERVED_NET + 14, 1, model.granted);
+      wait_quiet();
+      due = model.granted + 5;
+      send_net_change(trial / 2, RESERVED_NET + 13, 1, model.granted);
+      release_step();
+      wait_request();
+      if (model.held_count(1) != 128 || requested != due)
+        fail($sformatf("arc behind a given-back record: bank 1 holds %0d, request %0d, expected %0d",
+                       model.held_count(1), requested, due));
+      grant_now(due);
+      wait_reply_phase();
+      release_step();
+    end
+    drain_wheel();
   endtask
 
   // configuration packets
@@ -1537,6 +1696,19 @@ module evq_tb;
     release_step();
     wait_request();
     settle();
+
+    // each net change below repeats the value that its net init just set, so the arc is dropped and nothing is held
+    for (int k = 0; k < 4; k++) begin
+      send_net_init(k % 2, x, 1'(k % 2 == 0));
+      send_net_change(k % 2, s, 1'(k % 2 == 0), model.granted);
+      wait_quiet();
+      release_step();
+      wait_request();
+      if (requested == request_base + 7)
+        fail($sformatf("net init of net %0d to %0d had no effect, its value repeated by an arc was scheduled", x,
+                       k % 2 == 0));
+      settle();
+    end
 
     // table loads between net changes of one stream, reserved beats and late net changes among them
     for (int k = 0; k < 6; k++) begin
