@@ -289,8 +289,8 @@ set plain {}
 set enable [$block findNet scan_en]
 set off_enable 0
 proc driver_root {net} {
-  # walk back through buffers to the net that feeds them
-  for {set depth 0} {$depth < 32} {incr depth} {
+  # walk back through buffers to the net that feeds them; repair builds chains of over 30 on scan_en
+  for {set depth 0} {$depth < 256} {incr depth} {
     set source ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
