@@ -82,7 +82,8 @@ head, free map and record generations are registers. An insert links the record 
 (one write). When G + 63 reaches the far minimum, the bank walks the far list once and relinks each record that
 now falls in the window into its bucket, sharing the ports with insert and dequeue. The walk reads the whole
 list, so the far list suits rare long delays. The bank dequeues bucket G one record per cycle while its egress
-is ready. A dequeued record whose generation differs from its slot's is dropped and its slot freed.
+is ready. A dequeued record whose generation differs from its slot's is dropped and its slot freed. The walk
+takes two cycles a record, and a bucket is dequeued from the cycle after G reaches it.
 
 Decided events enter the bank's insert queue in decision order. A due-now event at the head of the queue waits
 until the bank holds no record at or before G and is then sent to the egress stream directly. Due-now events
@@ -243,7 +244,9 @@ ingress and egress ports            420 ps outside, buffer 30, setup 20: 470 ps
 time sync ports                     590 ps outside into a register: 650 ps
 ==================================  ======================================================================
 
-Every port is driven by a register or drives only registers, with at most a buffer between.
+Every output port is driven by a register. Input ports reach registers through a few gates at most: the
+stream data and ts_gnt_time are captured directly, and ts_gnt and the egress ready inputs select the next state
+of their registers.
 
 Throughput
 ^^^^^^^^^^
