@@ -1,0 +1,181 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_checkpoint 7_stitch
+set_rc
+read_constraints func
+dont_use_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers, so their
+# clock pins come off the net while it builds and go onto the nearest register leaf afterwards
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne "clk"} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] is not on clk"
+      }
+      $iterm disconnect
+      lappend macro_clocks $iterm
+    }
+  }
+}
+
+# the clock gates drive their own subtrees, so they are sized up from the ICGx1 of the netlist; the fast flavour
+# also shortens their enable setup time
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+set clock_buffer BUFx12f_ASAP7_75t_L
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+
+# leaves of the ungated tree: nets reached from clk through buffers only that clock a register
+proc ungated_leaves {block} {
+  set leaves {}
+  set front [list [$block findNet clk]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      set registers 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          incr registers
+        }
+      }
+      if {$registers} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend leaves [list $net [$iterm getInst]]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $leaves
+}
+
+set leaves [ungated_leaves $block]
+if {![llength $leaves]} {
+  error "the clock tree has no ungated leaf"
+}
+
+# each SRAM gets a leaf buffer of its own beside its clock pins, fed by the net that feeds the nearest register
+# leaf, so that it sits at the same depth as the registers around it
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set macro_count 0
+foreach inst [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
+  set pins [lmap iterm $macro_clocks {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
+  set pin_box [[lindex $pins 0] getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$macro_count]
+  set net [odb::dbNet_create $block clknet_macro_$macro_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+
+  # beside the pin edge, outside the halo
+  set box [$inst getBBox]
+  set offset [expr {int(2.0 * $dbu)}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $offset - [$buffer_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $offset}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s under %s, %.1f um from that leaf" [$inst getName] [$net getName] [$parent getName] [expr {double($best_distance) / $dbu}]]
+  incr macro_count
+}
+detailed_placement
+
+# port budgets follow the built tree
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints func
+
+if {$::env(CTS_BALANCE)} {
+  source [file join [file dirname [info script]] balance.tcl]
+  balance_clock_tree $block
+  detailed_placement
+}
+estimate_parasitics -placement
+report_clock_skew -setup -corner ss > $reports/cts_skew.txt
+report_clock_skew -hold -corner ff >> $reports/cts_skew.txt
+write_db $flow_dir/8_cts_tree.odb
+puts "cts: before repair setup [format %.1f [worst_slack -max -corner ss]] hold [format %.1f [worst_slack -min -corner ff]]"
+
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+  exit
+}
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS) -max_utilization $::env(MAX_UTILIZATION)
+
+# hold with scan_en free, so that the shift paths from each QN to the next SI are repaired as well
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+set hold_shift [worst_slack -min -corner ff]
+set_case_analysis 0 [get_ports scan_en]
+
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+check_constraints func
+check_macros
+check_supplies
+
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/cts_setup_ss.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/cts_hold_ff.txt
+
+set vt [vt_counts]
+set counted [expr {[dict get $vt R] + [dict get $vt L] + [dict get $vt SL] + [dict get $vt other]}]
+set channel [open $reports/cts.txt w]
+foreach {key value} [list \
+  setup_wns_ss_ps [format %.1f [worst_slack -max -corner ss]] \
+  setup_tns_ss_ps [format %.1f [total_negative_slack -max -corner ss]] \
+  hold_wns_ff_ps [format %.1f [worst_slack -min -corner ff]] \
+  hold_wns_ff_scan_en_free_ps [format %.1f $hold_shift] \
+  instances $counted \
+  slvt_pct [format %.2f [expr {100.0 * [dict get $vt SL] / $counted}]]] {
+  puts "cts: $key $value"
+  puts $channel "$key $value"
+}
+close $channel
+
+save_checkpoint 8_cts

@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_checkpoint 10_route
+set block [ord::get_db_block]
+
+# fill, decaps first
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+check_macros
+check_supplies
+
+# the database and DEF go out before extraction, which drops the router's patches
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+write_verilog $flow_dir/final.v
+
+set_rc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints func
+report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/final_setup_ss.txt
+report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/final_hold_ff.txt
+
+set vt [vt_counts]
+set counted [expr {[dict get $vt R] + [dict get $vt L] + [dict get $vt SL] + [dict get $vt other]}]
+set channel [open $reports/final.txt w]
+foreach {key value} [list \
+  setup_wns_ss_ps [format %.1f [worst_slack -max -corner ss]] \
+  setup_tns_ss_ps [format %.1f [total_negative_slack -max -corner ss]] \
+  hold_wns_ff_ps [format %.1f [worst_slack -min -corner ff]] \
+  hold_tns_ff_ps [format %.1f [total_negative_slack -min -corner ff]] \
+  instances $counted \
+  slvt_pct [format %.2f [expr {100.0 * [dict get $vt SL] / $counted}]]] {
+  puts "final: $key $value"
+  puts $channel "$key $value"
+}
+close $channel
+write_shapes $reports/final_shapes.txt

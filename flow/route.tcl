@@ -1,0 +1,23 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_checkpoint 9_global_route
+if {![grt::have_routes]} {
+  error "the database holds no global routes"
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set channel [open $reports/route_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+puts "route: detailed route markers $markers"
+set channel [open $reports/route.txt w]
+puts $channel "drc_markers $markers"
+close $channel
+
+save_checkpoint 10_route
