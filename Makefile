@@ -178,16 +178,10 @@ reset-x:
 reset-x-bad:
 	tests/cases/reset_x_bad/run $(GATE_NETLIST)
 
-# the whole sign-off from the sources: the command, then the project's own checks; every one runs, and any miss
-# fails the target at the end
+# the whole sign-off from the sources: the command, then the project's own checks, each run whatever the other
+# gives
 signoff: final
-	@failed=""; \
-	signoff run signoff/evq.toml || failed="$$failed signoff"; \
-	$(MAKE) check-targets CHECK_ODB=$(FLOW_DIR)/final.odb SCAN_CHAINS=16 || failed="$$failed check-targets"; \
-	$(MAKE) check-layers || failed="$$failed check-layers"; \
-	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
-	$(MAKE) reset-x || failed="$$failed reset-x"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	@status=0; signoff run signoff/evq.toml || status=1; scripts/own_checks || status=1; exit $$status
 
 clean:
 	rm -rf build/flow build/platform

@@ -11,12 +11,14 @@ dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
 
-# overflow and wire figures from the router's final report
+# total overflow from the router's final congestion report
 proc route_globally {args} {
   utl::teeStringBegin
-  global_route {*}$args
+  global_route -verbose {*}$args
   set log [utl::teeStringEnd]
-  if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\d+)} [lindex [regexp -all -inline -line {^Total\s.*$} $log] end] -> overflow]} {
+  puts $log
+  set totals [regexp -all -inline -line {^Total\s.*$} $log]
+  if {![llength $totals] || ![regexp {(\d+)\s*$} [lindex $totals end] -> overflow]} {
     error "no overflow figure in the global router's report"
   }
   return $overflow

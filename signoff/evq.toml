@@ -49,3 +49,9 @@ name = ["ts_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.59]
 output_ns = [0.0, 0.59]
+
+# scan ports, routed through the cluster with the stream budgets, in both modes
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
