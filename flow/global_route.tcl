@@ -24,6 +24,18 @@ proc route_globally {args} {
   return $overflow
 }
 
+# the tree's non-default rules on the clock roots break the router's incremental mode during repair (GRT-0229,
+# an edge usage of 65535), so the clock nets route at the default width and spacing
+set block [ord::get_db_block]
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "route: $ndr_nets nets lose their non-default rule"
+
 pin_access
 set overflow [route_globally -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -allow_congestion]
 puts "route: global overflow $overflow"
@@ -37,23 +49,32 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/global_route_before_repair_ss.txt
 puts "route: before repair setup [format %.1f [worst_slack -max -corner ss]] tns [format %.1f [total_negative_slack -max -corner ss]] hold [format %.1f [worst_slack -min -corner ff]]"
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS) -max_utilization $::env(MAX_UTILIZATION)
+write_db $flow_dir/9_global_route_unrepaired.odb
+
+if {$::env(GRT_REPAIR)} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS) -max_utilization $::env(MAX_UTILIZATION)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_utilization $::env(MAX_UTILIZATION)
+  reset_path -hold -from [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  set overflow [route_globally -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt -allow_congestion]
+  if {$overflow > 0} {
+    save_checkpoint 9_global_route_congested
+    error "global routing after repair left an overflow of $overflow"
+  }
+  estimate_parasitics -global_routing
+}
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_utilization $::env(MAX_UTILIZATION)
 set hold_shift [worst_slack -min -corner ff]
 reset_path -hold -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
-global_connect
-detailed_placement
-check_placement -verbose
-set overflow [route_globally -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt -allow_congestion]
-if {$overflow > 0} {
-  save_checkpoint 9_global_route_congested
-  error "global routing after repair left an overflow of $overflow"
-}
 
 estimate_parasitics -global_routing
 check_constraints func
