@@ -95,3 +95,8 @@ plusargs in design.json.
      - medium
      - Not fixed. The specification states that such a pair leaves in either order, with the known limitations.
      - wheel model (make counterexample, variant wheel_tie); the bench accepts either order for that pair
+   * - B1
+     - Found by the bench: an arc waits at its lane head for its wheel bank while 32 or more younger arcs to other banks pass it. Ages are compared modulo 64, so a younger arc to the same net looks older and is decided first, and three such arcs to one net block each other for good.
+     - high
+     - The expander holds packing while a lane head is 27 or more ages behind the next age, so the ages in the lanes span at most 31.
+     - bench run test=backpressure (case waiting_head_order: 16 and 48 passing arcs, and a third arc to the net among 48); test=long_wait runs the case alone

@@ -177,9 +177,17 @@ Order and the one-cycle decision
 Arcs carry an age in ingress order. The expander packs arcs strictly in age order and stops at the first delay
 bank that is already taken in the cycle, so an arc never reaches the lanes ahead of an older one. A lane's head
 arc is granted its pending bank only if no older arc to the same target net waits in any lane, and each bank
-grants its oldest eligible request. The decision in PD forwards from the decisions registered at the two
-previous edges, because the pending write lands one edge after the decision and a read at the edge of a write
-returns the old word. No register may be added between the pending read and the pending write.
+grants its oldest eligible request. Two events decided for one wheel bank in the same cycle enter its insert
+queue in age order. The decision in PD forwards from the decisions registered at the two previous edges, because
+the pending write lands one edge after the decision and a read at the edge of a write returns the old word. No
+register may be added between the pending read and the pending write.
+
+The age is 6 bits wide and is compared modulo 64, which gives the ingress order only while the ages of the arcs
+in the lanes span at most 31. The expander therefore packs no arc while any lane head is 27 (33 - 2 x LANES)
+or more ages behind the next age to be handed out, and packing resumes once such heads have been granted. The hold is
+registered, so two more cycles of packing can follow the cycle in which the limit is reached, and the span
+never exceeds 31. A head that waits for its wheel bank thus stops the expander once 26 to 31 younger arcs have
+been handed out.
 
 Memories
 ^^^^^^^^

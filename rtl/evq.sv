@@ -53,6 +53,8 @@ module evq
   arc_t arc [LANES];
   logic [TIME_BITS-1:0] arc_time [LANES];
   logic [LANES-1:0] lane_release;
+  logic [LANES-1:0] head_valid;
+  logic [LANES-1:0][AGE_BITS-1:0] head_age;
   logic net_init_valid;
   logic [NET_BITS-1:0] net_init_net;
   logic net_init_value;
@@ -86,6 +88,8 @@ module evq
     .arc(arc),
     .arc_time(arc_time),
     .lane_release(lane_release),
+    .lane_head_valid(head_valid),
+    .lane_head_age(head_age),
     .net_init_valid(net_init_valid),
     .net_init_net(net_init_net),
     .net_init_value(net_init_value),
@@ -104,9 +108,7 @@ module evq
   logic [LANES-1:0][LANE_DEPTH:0] entry_valid;
   logic [LANES-1:0][LANE_DEPTH:0][NET_BITS-1:0] entry_target;
   logic [LANES-1:0][LANE_DEPTH:0][AGE_BITS-1:0] entry_age;
-  logic [LANES-1:0] head_valid;
   logic [LANES-1:0][NET_BITS-1:0] head_target;
-  logic [LANES-1:0][AGE_BITS-1:0] head_age;
   logic [LANES-1:0] grant;
   logic [LANES-1:0] offer_valid;
   logic [LANES-1:0][RECORD_BITS-1:0] offer_record;

@@ -25,6 +25,8 @@ module evq_expander
   input logic [63:0] table_write_data,
 
   input logic [LANES-1:0] lane_release,
+  input logic [LANES-1:0] lane_head_valid,
+  input logic [LANES-1:0][AGE_BITS-1:0] lane_head_age,
   output logic [LANES-1:0] arc_valid,
   output arc_t arc [LANES],
   output logic [TIME_BITS-1:0] arc_time [LANES],
@@ -95,9 +97,10 @@ module evq_expander
   logic [SLOT_BITS-1:0] packed_count;
   logic going;
   logic clash;
+  logic age_hold;
 
   always_comb begin
-    going = 1'b1;
+    going = !age_hold;
     packed_count = '0;
     for (int k = 0; k < LANES; k++) begin
       clash = 1'b0;
@@ -116,7 +119,7 @@ module evq_expander
   always_comb begin
     head_leaves = 1'b0;
     for (int e = 0; e < RANGE_DEPTH; e++) begin
-      if (range_valid[e] && range_ahead[e] == '0 && range_left[e] <= COUNT_BITS'(LANES) && SLOT_BITS'(range_left[e]) <= lanes_available) begin
+      if (!age_hold && range_valid[e] && range_ahead[e] == '0 && range_left[e] <= COUNT_BITS'(LANES) && SLOT_BITS'(range_left[e]) <= lanes_available) begin
         head_leaves = 1'b1;
       end
     end
@@ -270,6 +273,28 @@ module evq_expander
     end else begin
       start <= next_start;
       age <= age + AGE_BITS'(packed_count);
+    end
+  end
+
+  // ages are compared modulo 2^AGE_BITS, so packing holds while a lane head lags the next age by LAG_LIMIT or more.
+  // The hold acts a cycle late and two packs can land meanwhile, so waiting ages never span half the range
+  localparam int LAG_LIMIT = (1 << (AGE_BITS - 1)) + 1 - 2 * LANES;
+
+  logic [AGE_BITS-1:0] lag [LANES];
+  logic [LANES-1:0] lagging;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lag[l] = age - lane_head_age[l];
+      lagging[l] = lane_head_valid[l] && lag[l] >= AGE_BITS'(LAG_LIMIT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      age_hold <= 1'b0;
+    end else begin
+      age_hold <= |lagging;
     end
   end
 

@@ -23,6 +23,8 @@ module evq_front
   output arc_t arc [LANES],
   output logic [TIME_BITS-1:0] arc_time [LANES],
   input logic [LANES-1:0] lane_release,
+  input logic [LANES-1:0] lane_head_valid,
+  input logic [LANES-1:0][AGE_BITS-1:0] lane_head_age,
 
   output logic net_init_valid,
   output logic [NET_BITS-1:0] net_init_net,
@@ -241,6 +243,8 @@ module evq_front
     .table_write_address(delay_write_address),
     .table_write_data(delay_write_data),
     .lane_release(lane_release),
+    .lane_head_valid(lane_head_valid),
+    .lane_head_age(lane_head_age),
     .arc_valid(arc_valid),
     .arc(arc),
     .arc_time(arc_time),

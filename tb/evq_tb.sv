@@ -1258,6 +1258,75 @@ module evq_tb;
     grant_mode = saved_mode;
   endtask
 
+  // bank 0 holds records at G behind a stalled stream 0, so due-now events fill its insert queue and the next arc
+  // to the bank waits at its lane head. Arcs to the other banks pass it, then a younger arc to the same net arrives.
+  // Both must be decided in ingress order however many arcs went by in between. Net 800 shares wheel bank 0 and
+  // pending bank 0 with the eight record nets. With middle set a third arc to the net comes halfway through the
+  // passing arcs, so ages that wrap would block the three in a circle.
+  task automatic waiting_head_order(int passing, bit middle = 1'b0);
+    int records = RESERVED_NET + 40;
+    int dues = RESERVED_NET + 41;
+    int older = RESERVED_NET + 42;
+    int younger = RESERVED_NET + 43;
+    int between = RESERVED_NET + 44;
+    int net = 800;
+    int arc = RESERVED_ARC;
+    bit [31:0] due;
+    bit [31:0] expected;
+    settle();
+    set_fanout(0, records, 8, arc);
+    set_fanout(0, dues, 8, arc + 8);
+    for (int k = 0; k < 8; k++) begin
+      set_arc(0, arc + k, RESERVED_NET + 8 * k, 0, 5, 5, 0);
+      set_arc(0, arc + 8 + k, RESERVED_NET + 8 * k, 0, 0, 0, 0);
+      send_net_init(0, RESERVED_NET + 8 * k, 0);
+    end
+    chain(0, older, arc + 16, net, 0, 10, 10, 0);
+    chain(0, younger, arc + 17, net, 0, 20, 20, 0);
+    chain(0, between, arc + 18, net, 0, 15, 15, 0);
+    send_net_init(0, net, 0);
+
+    // passing arcs go to banks 1 to 3, one net each, and repeat the net's value
+    for (int f = 0; f < passing / 8; f++) begin
+      set_fanout(f % 2, RESERVED_NET + 48 + f, 8, arc + 24 + 8 * f);
+      for (int i = 0; i < 8; i++) begin
+        int target = 1001 + 4 * (8 * f + i) + i % 3;
+        set_arc(f % 2, arc + 24 + 8 * f + i, target, 0, 3, 3, 0);
+        send_net_init(f % 2, target, 0);
+      end
+    end
+    wait_quiet();
+
+    due = model.granted + 5;
+    send_net_change(0, records, 1, model.granted);
+    release_step();
+    wait_request();
+    ready_percent[0] = 0;
+    grant_now(due);
+    send_net_change(0, dues, 0, model.granted);
+    send_net_change(0, older, 1, model.granted);
+    for (int f = 0; f < passing / 8; f++) begin
+      if (middle && f == passing / 16)
+        send_net_change(0, between, 0, model.granted);
+      send_net_change(0, RESERVED_NET + 48 + f, 0, model.granted);
+    end
+    send_net_change(0, younger, middle, model.granted);
+    wait_quiet();
+    ticks(60);
+    ready_percent[0] = 100;
+    release_step();
+    wait_request();
+    grant_now(due + 10);
+    wait_reply_phase();
+    release_step();
+    wait_request();
+    expected = middle ? due + 15 : due + 20;
+    if (requested != expected)
+      fail($sformatf("waiting head: request %0d, expected the next arc's record on net %0d at %0d", requested, net,
+                     expected));
+    settle();
+  endtask
+
   task automatic test_backpressure();
     boot(12, 1, 0, 24, 10, 2, 60);
     reply_latency_max = 20;
@@ -1271,8 +1340,23 @@ module evq_tb;
       ready_percent[k] = 25;
     due_now_behind_record();
     for (int k = 0; k < 4; k++)
+      ready_percent[k] = 100;
+    waiting_head_order(16);
+    waiting_head_order(48);
+    waiting_head_order(48, 1'b1);
+    for (int k = 0; k < 4; k++)
       ready_percent[k] = rnd(2, 10) * 10;
     background(10);
+  endtask
+
+  // the waiting head cases alone, 48 passing arcs being more than half of the 64 arc ages
+  task automatic test_long_wait();
+    boot(12, 1, 0, 24, 10, 2, 60);
+    background(4);
+    waiting_head_order(16);
+    waiting_head_order(48);
+    waiting_head_order(48, 1'b1);
+    background(4);
   endtask
 
   // step-done taken before the round's marker does not count
@@ -1840,6 +1924,7 @@ module evq_tb;
       "inertial": test_inertial();
       "transport": test_transport();
       "backpressure": test_backpressure();
+      "long_wait": test_long_wait();
       "timesync": test_timesync();
       "farlist_overflow": test_farlist_overflow();
       "reset_mid": test_reset(0);
