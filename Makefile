@@ -22,9 +22,11 @@ CTS_CLUSTER_SIZE ?= 24
 CTS_CLUSTER_DIAMETER ?= 60
 CTS_BALANCE ?= 1
 GRT_ADJUSTMENT ?= 0.25
-GRT_REPAIR ?= 1
 GRT_REPAIR_TNS ?= 5
 DRT_END_ITER ?= 64
+ROUTE_FROM ?= 9_repair
+FINAL_FROM ?= 10_eco
+ECO_HOLD_MARGIN ?= 5
 GPL_TIMING_DRIVEN ?= 1
 DESIGN_JSON ?= design.json
 SCAN_STITCH_TCL ?=
@@ -33,7 +35,7 @@ SDC_FUNC := constraints/func.sdc constraints/interface.sdc
 SDC_SHIFT := constraints/shift.sdc constraints/interface.sdc
 PIN_ORDER := flow/pins/south.order
 
-export GPL_TIMING_DRIVEN PLATFORM_DIR FLOW_DIR TOP UTILIZATION PLACE_DENSITY MAX_UTILIZATION REPAIR_HOLD REPAIR_TNS HOLD_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BALANCE GRT_ADJUSTMENT GRT_REPAIR GRT_REPAIR_TNS DRT_END_ITER SCAN_STITCH_TCL
+export GPL_TIMING_DRIVEN PLATFORM_DIR FLOW_DIR TOP UTILIZATION PLACE_DENSITY MAX_UTILIZATION REPAIR_HOLD REPAIR_TNS HOLD_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BALANCE GRT_ADJUSTMENT GRT_REPAIR_TNS ROUTE_FROM FINAL_FROM ECO_HOLD_MARGIN DRT_END_ITER SCAN_STITCH_TCL
 export SDC_FUNC SDC_SHIFT PIN_ORDER
 export CLOCK_PERIOD_PS
 export OMP_NUM_THREADS := $(THREADS)
@@ -44,13 +46,13 @@ OPENROAD := openroad -threads $(THREADS) -no_init -exit
 define run
 @mkdir -p $(LOGS) $(REPORTS)
 $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; echo "stage $(1) failed, see $(LOGS)/$(1).log"; exit 1; }
-@grep -E '^(floorplan|pdn|global_place|place|scan|cts|route|final|checks):' $(LOGS)/$(1).log || true
+@grep -E '^(floorplan|pdn|global_place|place|scan|cts|route|eco|final|checks):' $(LOGS)/$(1).log || true
 endef
 
 RTL := $(wildcard rtl/*.sv rtl/*/*.sv)
 SETUP := flow/setup.tcl
 
-.PHONY: model platform synth scan floorplan pdn global_place place stitch cts global_route route final signoff ci-flow
+.PHONY: model platform synth scan floorplan pdn global_place place stitch cts global_route repair route eco final signoff ci-flow
 .PHONY: check-targets check-targets-bad check-layers check-layers-bad scan-shift scan-shift-bad reset-x reset-x-bad flow-bad clean
 
 # protocol models, outside CI
@@ -67,7 +69,9 @@ place: $(FLOW_DIR)/6_place.odb $(REPORTS)/place_cells.txt $(REPORTS)/place.png
 stitch: $(FLOW_DIR)/7_stitch.odb
 cts: $(FLOW_DIR)/8_cts.odb
 global_route: $(FLOW_DIR)/9_global_route.odb
+repair: $(FLOW_DIR)/9_repair.odb
 route: $(FLOW_DIR)/10_route.odb
+eco: $(FLOW_DIR)/10_eco.odb
 final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 
 ci-flow:
@@ -116,10 +120,16 @@ $(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_stitch.odb flow/cts.tcl flow/balance.tcl $(
 $(FLOW_DIR)/9_global_route.odb: $(FLOW_DIR)/8_cts.odb flow/global_route.tcl $(SDC_FUNC) $(SETUP)
 	$(call run,9_global_route,flow/global_route.tcl)
 
-$(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_global_route.odb flow/route.tcl $(SETUP)
+$(FLOW_DIR)/9_repair.odb: $(FLOW_DIR)/9_global_route.odb flow/repair.tcl $(SDC_FUNC) $(SETUP)
+	$(call run,9_repair,flow/repair.tcl)
+
+$(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/$(ROUTE_FROM).odb flow/route.tcl $(SETUP)
 	$(call run,10_route,flow/route.tcl)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_route.odb flow/final.tcl $(SDC_FUNC) $(SETUP)
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_route.odb flow/eco.tcl $(SDC_FUNC) $(SETUP)
+	$(call run,10_eco,flow/eco.tcl)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINAL_FROM).odb flow/final.tcl $(SDC_FUNC) $(SETUP)
 	$(call run,11_final,flow/final.tcl)
 
 # the layer map reads its LEFs relative to the DEF's folder

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_checkpoint 10_route
+load_checkpoint $::env(FINAL_FROM)
 set block [ord::get_db_block]
 
 # fill, decaps first

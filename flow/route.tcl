@@ -1,12 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_checkpoint 9_global_route
+load_checkpoint $::env(ROUTE_FROM)
 if {![grt::have_routes]} {
   error "the database holds no global routes"
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $reports/route_drc.rpt \
   -droute_end_iter $::env(DRT_END_ITER) -verbose 1
 
 set markers 0

@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_checkpoint 10_route
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# timing on extracted parasitics
+set_rc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints func
+dont_use_cells
+puts "eco: before setup [format %.1f [worst_slack -max -corner ss]] hold [format %.1f [worst_slack -min -corner ff]]"
+
+# placement and masters before the change
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+global_route -start_incremental
+
+# hold with scan_en free, for the shift paths; both modes hold scan_en constant, so its own hold checks at the
+# scan enables are left out
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -max_utilization $::env(MAX_UTILIZATION)
+unset_path_exceptions -hold -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+detailed_placement
+
+# the wires of every net with a new, moved or resized cell go, and those nets are routed again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $changed] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set channel [open $reports/eco_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+puts "eco: detailed route markers $markers"
+set channel [open $reports/eco.txt w]
+puts $channel "nets_rerouted [dict size $changed]"
+puts $channel "drc_markers $markers"
+close $channel
+
+save_checkpoint 10_eco

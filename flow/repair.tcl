@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_checkpoint 9_global_route
+if {![grt::have_routes]} {
+  error "the database holds no global routes"
+}
+set_rc
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints func
+dont_use_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
+
+# total overflow from the router's final congestion report
+proc route_globally {args} {
+  utl::teeStringBegin
+  global_route -verbose {*}$args
+  set log [utl::teeStringEnd]
+  puts $log
+  set totals [regexp -all -inline -line {^Total\s.*$} $log]
+  if {![llength $totals] || ![regexp {(\d+)\s*$} [lindex $totals end] -> overflow]} {
+    error "no overflow figure in the global router's report"
+  }
+  return $overflow
+}
+
+# repair on global-route parasitics; what repair moves is routed again incrementally
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS) -max_utilization $::env(MAX_UTILIZATION)
+
+# hold with scan_en free, for the shift paths. Both modes hold scan_en constant, so its own hold checks at the
+# scan enables are left out of this repair.
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_utilization $::env(MAX_UTILIZATION)
+set hold_shift [worst_slack -min -corner ff]
+unset_path_exceptions -hold -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+
+global_connect
+detailed_placement
+check_placement -verbose
+set overflow [route_globally -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt -allow_congestion]
+if {$overflow > 0} {
+  error "global routing after repair left an overflow of $overflow"
+}
+
+estimate_parasitics -global_routing
+check_constraints func
+check_supplies 0
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/repair_setup_ss.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/repair_hold_ff.txt
+
+set vt [vt_counts]
+set counted [expr {[dict get $vt R] + [dict get $vt L] + [dict get $vt SL] + [dict get $vt other]}]
+set channel [open $reports/repair.txt w]
+foreach {key value} [list \
+  overflow $overflow \
+  setup_wns_ss_ps [format %.1f [worst_slack -max -corner ss]] \
+  setup_tns_ss_ps [format %.1f [total_negative_slack -max -corner ss]] \
+  hold_wns_ff_ps [format %.1f [worst_slack -min -corner ff]] \
+  hold_wns_ff_scan_en_free_ps [format %.1f $hold_shift] \
+  instances $counted \
+  slvt_pct [format %.2f [expr {100.0 * [dict get $vt SL] / $counted}]]] {
+  puts "route: $key $value"
+  puts $channel "$key $value"
+}
+close $channel
+
+save_checkpoint 9_repair
