@@ -216,6 +216,26 @@ evq_clock_gate, test enable on ``scan_en``) gate the lane, wheel and configurati
 flip-flop has a synchronous reset or none. The scan flop is SDFHx1 (QN output only). There are 16 scan chains.
 The modes are ``func`` (``scan_en`` 0, 1.176 ns) and ``shift`` (``scan_en`` 1, 10 ns).
 
+The slice is one level, closed flat, so its sign-off timing is the flat timing of the whole layout. No timing
+model of a part is used anywhere.
+
+The clock tree is built of BUFx12f (LVT) with leaf clusters of at most 24 registers within 60 um, and routes on
+M4 to M7. The 67 gates are sized from ICGx1 to ICGx5 (SLVT) in layout, since each drives a subtree of 46 to 82
+registers. The tree builder would put the SRAM clock pins on a macro tree of their own, clocked ahead of the
+registers, so they are taken off the net while the tree is built. Each SRAM then gets a leaf buffer of its own
+beside its clock pins. A balancing pass then moves every clock gate and every SRAM leaf buffer onto the register
+tree at the depth where its own registers arrive nearest the mean arrival of the ungated registers. The
+constraints are read again once the tree is built, so that the port budgets count from that mean arrival.
+
+The chains are stitched after placement. The flops are divided into 16 vertical strips of equal count, west to
+east, one chain each, and each chain runs up its strip in bands of four rows, alternating east and west. Chains
+7 and 15 hold 705 flops and the others 704. Each chain enters through a BUFx2 at its ``scan_in`` pin and leaves
+through the port buffer of its ``scan_out`` pin. Every stage inverts, so a chain of odd length returns its
+pattern inverted. The two flops of the reset synchronizer stay out of the chains with their scan enable and scan
+input tied low, so that no chain passes through or ends on them and shifting never disturbs the reset. Every
+flop is on the rising edge of ``clk``, so no lockup latch is needed. Hold on the shift paths is repaired with
+``scan_en`` left free.
+
 Floorplan
 ^^^^^^^^^
 

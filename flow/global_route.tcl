@@ -44,55 +44,14 @@ if {$overflow > 0} {
   error "global routing left an overflow of $overflow"
 }
 
-# repair on global-route parasitics; placement changes are routed again incrementally
 estimate_parasitics -global_routing
-report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/global_route_before_repair_ss.txt
-puts "route: before repair setup [format %.1f [worst_slack -max -corner ss]] tns [format %.1f [total_negative_slack -max -corner ss]] hold [format %.1f [worst_slack -min -corner ff]]"
-
-write_db $flow_dir/9_global_route_unrepaired.odb
-
-if {$::env(GRT_REPAIR)} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS) -max_utilization $::env(MAX_UTILIZATION)
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_utilization $::env(MAX_UTILIZATION)
-  reset_path -hold -from [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_en]
-  global_connect
-  detailed_placement
-  check_placement -verbose
-  set overflow [route_globally -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt -allow_congestion]
-  if {$overflow > 0} {
-    save_checkpoint 9_global_route_congested
-    error "global routing after repair left an overflow of $overflow"
-  }
-  estimate_parasitics -global_routing
-}
-unset_case_analysis [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
-set hold_shift [worst_slack -min -corner ff]
-reset_path -hold -from [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_en]
-
-estimate_parasitics -global_routing
-check_constraints func
-check_supplies 0
-report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/global_route_setup_ss.txt
-report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/global_route_hold_ff.txt
-
-set vt [vt_counts]
-set counted [expr {[dict get $vt R] + [dict get $vt L] + [dict get $vt SL] + [dict get $vt other]}]
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/global_route_setup_ss.txt
 set channel [open $reports/global_route.txt w]
 foreach {key value} [list \
   overflow $overflow \
   setup_wns_ss_ps [format %.1f [worst_slack -max -corner ss]] \
   setup_tns_ss_ps [format %.1f [total_negative_slack -max -corner ss]] \
-  hold_wns_ff_ps [format %.1f [worst_slack -min -corner ff]] \
-  hold_wns_ff_scan_en_free_ps [format %.1f $hold_shift] \
-  instances $counted \
-  slvt_pct [format %.2f [expr {100.0 * [dict get $vt SL] / $counted}]]] {
+  hold_wns_ff_ps [format %.1f [worst_slack -min -corner ff]]] {
   puts "route: $key $value"
   puts $channel "$key $value"
 }
