@@ -99,4 +99,4 @@ plusargs in design.json.
      - Found by the bench: an arc waits at its lane head for its wheel bank while 32 or more younger arcs to other banks pass it. Ages are compared modulo 64, so a younger arc to the same net looks older and is decided first, and three such arcs to one net block each other for good.
      - high
      - The expander holds packing while a lane head is 27 or more ages behind the next age, so the ages in the lanes span at most 31.
-     - bench run test=backpressure (case waiting_head_order: 16 and 48 passing arcs, and a third arc to the net among 48); test=long_wait runs the case alone
+     - bench run test=backpressure (case waiting_head_order: 16 and 48 passing arcs, and a third arc to the net among 48); test=long_wait runs the case alone; case queued_arc_order in test=backpressure puts an older arc to a net behind another waiting arc in its lane while a younger arc to that net heads the next lane, for each pair of lanes

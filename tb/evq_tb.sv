@@ -1327,6 +1327,60 @@ module evq_tb;
     settle();
   endtask
 
+  // one net change hands out six arcs, three a cycle, so the fourth lands behind the first in its lane and the
+  // sixth two lanes on. The first waits for wheel bank 0 as in the case above. The fourth and the sixth go to one
+  // net in pending bank 1, which stays ready, so the sixth heads its lane while the older fourth is queued behind
+  // the waiting head. Ingress order leaves the fourth's record, and the sixth repeats its value and is dropped.
+  // A trial hands out 22 arcs and so moves the lane rotation by one, which puts the pair on every lane in three.
+  task automatic queued_arc_order(int trials);
+    int records = RESERVED_NET + 40;
+    int dues = RESERVED_NET + 41;
+    int source = RESERVED_NET + 56;
+    int arc = RESERVED_ARC;
+    int fanout = RESERVED_ARC + 232;
+    int net = 809;
+    int targets [6] = '{808, 810, 811, net, 813, net};
+    int delays [6] = '{30, 40, 40, 10, 40, 20};
+    bit [31:0] due;
+    for (int k = 0; k < 4; k++)
+      ready_percent[k] = 100;
+    for (int trial = 0; trial < trials; trial++) begin
+      settle();
+      set_fanout(0, records, 8, arc);
+      set_fanout(0, dues, 8, arc + 8);
+      for (int k = 0; k < 8; k++) begin
+        set_arc(0, arc + k, RESERVED_NET + 8 * k, 0, 5, 5, 0);
+        set_arc(0, arc + 8 + k, RESERVED_NET + 8 * k, 0, 0, 0, 0);
+        send_net_init(0, RESERVED_NET + 8 * k, 0);
+      end
+      set_fanout(0, source, 6, fanout);
+      for (int i = 0; i < 6; i++) begin
+        set_arc(0, fanout + i, targets[i], 0, delays[i], delays[i], 0);
+        send_net_init(0, targets[i], 0);
+      end
+      wait_quiet();
+
+      // stall stream 0 with records at G, then fill the bank with due-now events
+      due = model.granted + 5;
+      send_net_change(0, records, 1, model.granted);
+      release_step();
+      wait_request();
+      ready_percent[0] = 0;
+      grant_now(due);
+      send_net_change(0, dues, 0, model.granted);
+      send_net_change(0, source, 1, model.granted);
+      wait_quiet();
+      ticks(60);
+      ready_percent[0] = 100;
+      release_step();
+      wait_request();
+      if (requested != due + 10)
+        fail($sformatf("queued arc: request %0d, expected the older arc's record on net %0d at %0d", requested, net,
+                       due + 10));
+    end
+    settle();
+  endtask
+
   task automatic test_backpressure();
     boot(12, 1, 0, 24, 10, 2, 60);
     reply_latency_max = 20;
@@ -1347,6 +1401,7 @@ module evq_tb;
     for (int k = 0; k < 4; k++)
       ready_percent[k] = rnd(2, 10) * 10;
     background(10);
+    queued_arc_order(3);
   endtask
 
   // the waiting head cases alone, 48 passing arcs being more than half of the 64 arc ages
