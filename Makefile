@@ -27,6 +27,7 @@ DRT_END_ITER ?= 64
 ROUTE_FROM ?= 9_repair
 FINAL_FROM ?= 10_eco
 ECO_HOLD_MARGIN ?= 5
+ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/evq/parasitics
 GPL_TIMING_DRIVEN ?= 1
 DESIGN_JSON ?= design.json
 SCAN_STITCH_TCL ?=
@@ -35,7 +36,7 @@ SDC_FUNC := constraints/func.sdc constraints/interface.sdc
 SDC_SHIFT := constraints/shift.sdc constraints/interface.sdc
 PIN_ORDER := flow/pins/south.order
 
-export GPL_TIMING_DRIVEN PLATFORM_DIR FLOW_DIR TOP UTILIZATION PLACE_DENSITY MAX_UTILIZATION REPAIR_HOLD REPAIR_TNS HOLD_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BALANCE GRT_ADJUSTMENT GRT_REPAIR_TNS ROUTE_FROM FINAL_FROM ECO_HOLD_MARGIN DRT_END_ITER SCAN_STITCH_TCL
+export GPL_TIMING_DRIVEN PLATFORM_DIR FLOW_DIR TOP UTILIZATION PLACE_DENSITY MAX_UTILIZATION REPAIR_HOLD REPAIR_TNS HOLD_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BALANCE GRT_ADJUSTMENT GRT_REPAIR_TNS ROUTE_FROM FINAL_FROM ECO_HOLD_MARGIN ECO_SPEF_DIR DRT_END_ITER SCAN_STITCH_TCL
 export SDC_FUNC SDC_SHIFT PIN_ORDER
 export CLOCK_PERIOD_PS
 export OMP_NUM_THREADS := $(THREADS)
@@ -72,7 +73,7 @@ global_route: $(FLOW_DIR)/9_global_route.odb
 repair: $(FLOW_DIR)/9_repair.odb
 route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/10_eco.odb
-final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(REPORTS)/final.png
 
 ci-flow:
 	$(MAKE) global_place GPL_TIMING_DRIVEN=0
@@ -166,6 +167,10 @@ check-targets: $(CHECK_ODB) $(FLOORPLAN_ODB)
 # the check must reject a floorplan that breaks the targets
 check-targets-bad: $(CHECK_ODB) $(FLOORPLAN_ODB)
 	WORK_DIR=$(FLOW_DIR) tests/cases/check_targets_bad/run $(CHECK_ODB)
+
+# layout picture of the routing layers
+$(REPORTS)/final.png: $(FLOW_DIR)/final.gds flow/gds_picture.py
+	klayout -zz -r flow/gds_picture.py -rd gds=$(FLOW_DIR)/final.gds -rd out=$@
 
 # nothing above M7 in the streamed layout
 check-layers: $(FLOW_DIR)/final.gds

@@ -4,10 +4,11 @@ load_checkpoint 10_route
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# timing on extracted parasitics
+# timing on the sign-off run's parasitics of this database, one file a corner
 set_rc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach {corner file} {ss SS.spef ff FF.spef} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$file
+}
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints func
@@ -30,7 +31,20 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 unset_path_exceptions -hold -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 global_connect
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # the wires of every net with a new, moved or resized cell go, and those nets are routed again
 set changed {}

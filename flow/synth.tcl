@@ -90,10 +90,32 @@ file mkdir $out/reports
 tee -o $out/reports/synth_stat.txt stat {*}$stat_args
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v.tmp
 
+# a register named after its output port makes a parasitic node such as egr1_data[1]:8 read as a pin of that
+# register, so those registers take a _reg suffix
+set source [open $out/synth.v.tmp r]
+set text [read $source]
+close $source
+set ports {}
+if {[regexp -line "^module $top\\s*\\(" $text]} {
+  foreach {line direction name} [regexp -all -inline -line {^\s*(input|output)\s+(?:\[[0-9:]+\]\s+)?(\S+);} $text] {
+    lappend ports $name
+  }
+}
+set renamed 0
+set lines {}
+foreach line [split $text \n] {
+  if {[regexp {^(\s+[A-Za-z]\S*\s+)(\\?)(\S+)(\s+\($)} $line -> head escape name tail]} {
+    regsub {\[[0-9]+\]$} $name {} base
+    if {$base in $ports} {
+      set line "$head\\${name}_reg$tail"
+      incr renamed
+    }
+  }
+  lappend lines $line
+}
 set channel [open $out/synth.v w]
 puts $channel "// written by flow/synth.tcl"
-set source [open $out/synth.v.tmp r]
-fcopy $source $channel
-close $source
+puts -nonewline $channel [join $lines \n]
 close $channel
 file delete $out/synth.v.tmp
+puts "synth: $renamed registers named after a port take the suffix _reg"

@@ -125,7 +125,16 @@ def prepare_netlist(path, work, cell_names):
     with open(extra, "w") as models:
         models.write("// written by scripts/scan_shift/gate_sim.py\n")
         models.write("".join("module %s ();\nendmodule\n" % master for master in physical))
-    return path, extra, instances, notes
+
+    # every size and flavour of the clock gate that layout uses gets the hand-written model under its own name
+    with open(os.path.join(here, "clock_gate.v")) as template:
+        gate_model = template.read()
+    gates = sorted({master for master, name, pinless, place in instances if re.fullmatch(r"ICG\w+_ASAP7_75t_\w+", master)})
+    gate_path = os.path.join(work, "clock_gates.v")
+    with open(gate_path, "w") as models:
+        models.write("// written by scripts/scan_shift/gate_sim.py from clock_gate.v\n")
+        models.write("".join(gate_model.replace("ICGx1_ASAP7_75t_R", gate) for gate in gates))
+    return path, extra, gate_path, instances, notes
 
 
 def compile_netlist(netlist, liberty_dir, models, testbench, top, work, extra_sources=()):
@@ -136,8 +145,8 @@ def compile_netlist(netlist, liberty_dir, models, testbench, top, work, extra_so
     work = os.path.abspath(work)
     os.makedirs(work, exist_ok=True)
     cells, cell_names = cell_models(os.path.abspath(liberty_dir), work)
-    netlist, physical, instances, notes = prepare_netlist(netlist, work, cell_names)
-    sources = [testbench, os.path.join(here, "clock_gate.v"), cells, physical, netlist] + list(models) + list(extra_sources)
+    netlist, physical, gates, instances, notes = prepare_netlist(netlist, work, cell_names)
+    sources = [testbench, gates, cells, physical, netlist] + list(models) + list(extra_sources)
     run(["iverilog", "-g2012", "-o", "sim.vvp", "-s", top] + [os.path.abspath(source) for source in sources],
         os.path.join(work, "compile.log"), work, 900)
     return instances, notes
