@@ -2,8 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow or of sign-off that decided something. WNS and TNS are setup at SS in mode
-func, hold is the worst hold slack at FF, both in ps. Placement runs use ideal clocks and placement parasitics.
-Instances count standard cells and macros without taps. Records of the runs are in the files named in the last
+func, hold is the worst hold slack at FF, both in ps. Placement runs use ideal clocks and placement parasitics,
+the clock-tree row placement parasitics with the built tree, the global-route row global-route parasitics, and
+the sign-off row sign-off's own extraction. DRC counts the router's markers. Instances count standard cells
+and macros without taps and fill. Run 4 used the RTL of commit 4fdb8f4 with the flow of commit e329871; its
+rows are stages of one run. Records of the runs are in the files named in the last
 column.
 
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================
@@ -12,4 +15,8 @@ Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC
 1      ca51460   synthesis         n/a       n/a          n/a      n/a       n/a    86,360     10,770          first_synthesis
 2      ca51460   placement         -303.5    -1,200,063   +9.6     n/a       n/a    106,519    13,948          first_placement
 3      4fdb8f4   placement         -3.2      -6.4         +10.0    n/a       n/a    101,187    13,654          placement_after_rtl_fixes
+4      4fdb8f4   clock tree        -70.8     -1,685       +12.4    n/a       n/a    112,180    n/a             clock_tree
+4      4fdb8f4   global route      -165.3    -119,952     -70.5    0         n/a    112,180    n/a             clock_tree
+4      4fdb8f4   sign-off          -231.3    -198,700     -69.2    0         4      112,180    14,474          first_full_pass
+5      290f5cf   floorplan         n/a       n/a          n/a      n/a       n/a    91,473     12,219          rtl_freeze
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================
