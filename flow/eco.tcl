@@ -68,7 +68,33 @@ foreach net [dict values $changed] {
 }
 puts "eco: [dict size $changed] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+
+# a pin that a new neighbour has left without an access point stops the router (DRT-1231): the nets of its cell
+# lose their wires as well, and routing starts again
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 5 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> blocked]} {
+    error $message
+  }
+  set inst [$block findInst $blocked]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  global_route -start_incremental
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "eco: nets of $blocked routed again after DRT-1231"
+}
 
 set markers 0
 if {[file exists $reports/eco_drc.rpt]} {
