@@ -100,7 +100,7 @@ buffers. 7,984 nets then lost their wires, more than the new buffers explain, an
 
     [ERROR DRT-1231] Pin g_wheel\[0\].u_wheel.generation\[13\]/SE does not have access point
 
-A second attempt, which also strips the wires of that cell's nets, passed pin access and was still in detailed
-routing when this record was written, so the ECO is not part of this pass.
+A second attempt, which also strips the wires of that cell's nets, passed pin access and was stopped after 40
+minutes of detailed routing, before it finished, so the ECO is not part of this pass and its result is unknown.
 
 Not done in this pass: setup repair on routed parasitics, the wider tier gap, and a layout of the frozen RTL.
