@@ -23,12 +23,174 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
-global_route -start_incremental
+# the structure that sign-off's electrical checks want and that the repairs had broken or never made; a
+# net that these edits create has no parasitics until it is routed
 
-# slew and capacitance, then setup, on the extracted parasitics; the nets that repair changes fall back to
-# global-route estimates
+# every input port but the clock and scan_en meets one buffer: the repairs before the ECO moved logic onto
+# the port nets of ts_gnt_time and egr2_ready and took out the buffer of rst_n. The buffers are then kept out
+# of reach of repair.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set ports_buffered 0
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name in {clk scan_en}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    lappend port_buffers [[lindex $loads 0] getInst]
+    continue
+  }
+  set buffer_name portbuf_[regsub -all {[^A-Za-z0-9_]} $name _]
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$box yMax] / double($dbu) + 2.0}]
+  insert_buffer -buffer_cell $port_buffer_cell -net [sta::find_net $name] -location [list $x $y] -buffer_name $buffer_name
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "port $name does not meet one buffer after insert_buffer"
+  }
+  lappend port_buffers [[lindex $loads 0] getInst]
+  incr ports_buffered
+}
+global_connect
+foreach inst $port_buffers {
+  set_dont_touch [sta::find_instance [$inst getName]]
+}
+puts "eco: $ports_buffered input ports buffered again, [llength $port_buffers] port buffers kept from repair"
+
+# each load of a tie cell gets a tie cell of its own beside it: one TIELO had driven the 64 constant egress
+# bits' buffers along the south edge, at 5.7 ns of slew
+foreach pin {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+  repair_tie_fanout -separation 1 [lindex [get_lib_pins */$pin] 0]
+}
+
+# a clock leaf with more loads than a quarter over the tree's cluster size is split by location among copies
+# of its buffer on the same parent net: in run 6 the tree had hung 58 and 50 clock-gate copies on two leaves,
+# whose clock pins saw up to 0.47 ns of slew at SS, and the leaf of 33 registers was the only one whose
+# clock pins went over the 60 ps limit at TT (68.5 ps)
+set cluster_size $::env(CTS_CLUSTER_SIZE)
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] <= 1.25 * $cluster_size} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set master [$buffer getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  set input NULL
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    }
+  }
+  set parts [expr {int(ceil([llength $loads] / double($cluster_size)))}]
+  # k-means on the loads' locations, seeded along the longer side of their box
+  set points {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y]
+  }
+  set xs [lmap p $points {lindex $p 0}]
+  set ys [lmap p $points {lindex $p 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]; set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]; set y1 [tcl::mathfunc::max {*}$ys]
+  set centres {}
+  for {set k 0} {$k < $parts} {incr k} {
+    set f [expr {($k + 0.5) / $parts}]
+    if {$x1 - $x0 >= $y1 - $y0} {
+      lappend centres [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {($y0 + $y1) / 2.0}]]
+    } else {
+      lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {$y0 + $f * ($y1 - $y0)}]]
+    }
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [lrepeat $parts {}]
+    set index 0
+    foreach p $points {
+      set best 0
+      set best_distance Inf
+      for {set k 0} {$k < $parts} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr {abs([lindex $p 0] - $cx) + abs([lindex $p 1] - $cy)}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] $index]
+      incr index
+    }
+    for {set k 0} {$k < $parts} {incr k} {
+      set members [lindex $groups $k]
+      if {[llength $members]} {
+        set sx 0.0; set sy 0.0
+        foreach i $members {
+          set sx [expr {$sx + [lindex $points $i 0]}]
+          set sy [expr {$sy + [lindex $points $i 1]}]
+        }
+        lset centres $k [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+      }
+    }
+  }
+  set sizes {}
+  for {set k 0} {$k < $parts} {incr k} {
+    set members [lindex $groups $k]
+    lappend sizes [llength $members]
+    lassign [lindex $centres $k] cx cy
+    if {$k == 0} {
+      $buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
+      $buffer setPlacementStatus PLACED
+      continue
+    }
+    set name [$buffer getName]_split$k
+    set copy [odb::dbInst_create $block $master $name]
+    set copy_net [odb::dbNet_create $block [$net getName]_split$k]
+    $copy_net setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $copy_net
+      }
+    }
+    foreach i $members {
+      set iterm [lindex $loads $i]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
+    $copy setPlacementStatus PLACED
+  }
+  puts "eco: clock net [$net getName] with [llength $loads] loads split into [join $sizes {, }]"
+  incr split_nets
+}
+puts "eco: $split_nets clock leaves split"
+
+puts "eco: [clock format [clock seconds] -format %T] repair starts"
+
+# slew and capacitance, then setup, on the extracted parasitics; a net that repair creates has no parasitics
+# until it is routed. Sign-off found pins up to 23 ps over the 320 ps slew limit that the flow's extraction of
+# the same layout put under it (run 6), so slew and capacitance are repaired to 10% under their limits.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) -max_iterations $::env(ECO_REPAIR_ITERATIONS) -max_utilization $::env(MAX_UTILIZATION)
 
@@ -39,79 +201,60 @@ set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -max_utilization $::env(MAX_UTILIZATION)
 unset_path_exceptions -hold -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
+foreach inst $port_buffers {
+  unset_dont_touch [sta::find_instance [$inst getName]]
+}
 global_connect
 
-# only new and resized cells move
+# only new, moved and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
 detailed_placement
+check_placement -verbose
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# the wires of every net with a new, moved or resized cell go, and those nets are routed again
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+# the layout is routed again from a new global route. In a fresh session the global router holds no routes, so
+# its incremental mode gives the changed nets no guides, and the detailed router then treats the old wires of the
+# other nets as obstacles (run 6's first ECO: 4.4 million markers after three passes). Every signal net loses
+# its wires, the global route is made anew on the same settings as the global-route stage, and the detailed
+# router starts from it.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-# the nets of each changed cell's row neighbours go too, since a new cell can take a neighbour's pin access
-set margin [expr {int(2.0 * [$block getDbUnitsPerMicron])}]
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend changed_boxes [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isPad]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach changed_box $changed_boxes {
-    lassign $changed_box x0 y0 x1 y1
-    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
-          dict set changed [$net getName] $net
-          incr neighbours
-        }
-      }
-      break
-    }
-  }
-}
-foreach net [dict values $changed] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "eco: $neighbours nets of neighbouring cells routed again"
-puts "eco: [dict size $changed] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+puts "eco: [clock format [clock seconds] -format %T] wires of $destroyed nets removed"
+set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
+utl::teeStringBegin
+global_route -verbose -congestion_iterations 30 -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
+set log [utl::teeStringEnd]
+puts $log
+set totals [regexp -all -inline -line {^Total\s.*$} $log]
+if {![llength $totals] || ![regexp {(\d+)\s*$} [lindex $totals end] -> overflow]} {
+  error "no overflow figure in the global router's report"
+}
+puts "eco: [clock format [clock seconds] -format %T] global overflow $overflow"
+if {$overflow > 0} {
+  error "global routing after the ECO left an overflow of $overflow"
+}
 
-# a pin that a new neighbour has left without an access point stops the router (DRT-1231): the nets of its cell
-# lose their wires as well, and routing starts again
+# a pin without an access point stops the router (DRT-1231): the nets of its cell lose their wires as well, and
+# routing starts again
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1} message]
@@ -137,6 +280,7 @@ for {set attempt 1} {1} {incr attempt} {
   global_route -end_incremental
   puts "eco: nets of $blocked routed again after DRT-1231"
 }
+puts "eco: [clock format [clock seconds] -format %T] detailed route done"
 
 set markers 0
 if {[file exists $reports/eco_drc.rpt]} {
@@ -146,7 +290,7 @@ if {[file exists $reports/eco_drc.rpt]} {
 }
 puts "eco: detailed route markers $markers"
 set channel [open $reports/eco.txt w]
-puts $channel "nets_rerouted [dict size $changed]"
+puts $channel "nets_rerouted $destroyed"
 puts $channel "setup_wns_ss_ps_before [format %.1f $setup_before]"
 puts $channel "hold_wns_ff_ps_before [format %.1f $hold_before]"
 puts $channel "drc_markers $markers"

@@ -27,4 +27,5 @@ Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC
 6      290f5cf   global route      -239.0    -338,957     -93.5    0         n/a    111,452    n/a             closure
 6      290f5cf   repair            -215.8    -266,298     +11.7    0         n/a    114,556    n/a             closure
 6      290f5cf   final (own)       -232.8    -169,916     -26.2    0         0      114,556    n/a             closure
+6      290f5cf   sign-off          -232.8    -169,900     -26.2    0         0      114,556    14,925          closure
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================

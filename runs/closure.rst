@@ -105,6 +105,39 @@ TT      194.8 / 234.2 / 366.4       171.5       252.9
 FF      157.7 / 193.5 / 330.0       172.3       206.5
 ======  ==========================  ==========  ==========
 
-Not done: the ECO on the routed database (started, reading -232.8 ps and -26.2 ps before its repair, and
-rerouting 16,456 nets) had not finished, no sign-off run was made of run 6, and the views were not built
-from it.
+Sign-off of run 6
+-----------------
+
+``signoff run signoff/evq.toml -j 6 --record`` on the final database of run 6 (no ECO) took 22 minutes and
+ended in SIGNOFF FAIL: 24 groups pass, among them drc, lvs, equiv, gatesim, bench, coverage, mutants, ir and
+goals, and routing, slack and electrical fail, with clocks open::
+
+    FAIL  slack        33 of 38 items passed
+        fail setup/func/SS: -0.23278 ns (at least 0), g_wheel[3].u_wheel.result_lane[5]/QN to
+             g_lane[0].u_lane.result_give_back/D; 3589 of 25354 endpoints miss, by 169.9 ns in all
+        fail hold/func/FF: -0.026196 ns (at least 0), g_wheel[3].u_wheel.queue_tail[2]/QN to
+             g_wheel[3].u_wheel.g_queue[7].u_gate.u_cell_7/ENA; 182 of 25353 endpoints miss
+    FAIL  electrical   0 of 13 items passed
+        fail port_buffers: 34 ports meet logic with no buffer or pad between: egr2_ready, rst_n,
+             ts_gnt_time[0], ...
+        fail slew/func/SS: 157 pins over; worst _168891_/A 5.708 ns (at most 0.32)
+        fail capacitance/func/SS: 1 pins over; worst _108205_/Y 23.95 fF (at most 23.04)
+    OPEN  clocks       8 of 10 items passed
+        fail slew/func/TT: 68.543 ps (at most 60), u_crossbar.hold_data[69]/CLK; 4 of 11269 pins over
+
+Setup and hold equal the flow's own extraction to the tenth of a picosecond. Hold at TT passes, and the four
+M4 spacing markers of run 4 are gone, so their rows left signoff/pending. The routing group fails only on that
+stale row.
+
+The electrical misses have three causes, read from the netlist that sign-off judged:
+
+- One TIELOx1 drives the port buffers of the 64 constant egress bits along the south edge (net _088822_, 64
+  loads over 200 um), at 5.7 ns of slew. Nothing in the flow spread the tie cells.
+- Two clock leaves carry 58 and 50 clock-gate copies (clknet_leaf_84_clk and clknet_leaf_136_clk, 0.47 ns at
+  the gate copies' clock pins at SS). The same cause, on a leaf of 33 registers (clknet_leaf_50_clk_regs), is
+  behind the four register clock pins over 60 ps at TT.
+- The setup repairs after placement moved logic onto the port nets of ts_gnt_time and egr2_ready, beside their
+  port buffers, and took out the buffer of rst_n (34 ports). The rest are data pins up to 23 ps over the limit
+  that the flow's extraction of the same layout puts under it.
+
+The ECO stage takes all three in the next run, ahead of its setup and hold repair.
