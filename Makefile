@@ -34,7 +34,7 @@ GRT_REPAIR_TNS ?= 1
 GRT_REPAIR_ITERATIONS ?= 300
 DRT_END_ITER ?= 64
 ROUTE_FROM ?= 9_repair
-FINAL_FROM ?= 10_route
+FINAL_FROM ?= 10_eco2
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 5
 ECO_REPAIR_ITERATIONS ?= 3000
@@ -67,7 +67,7 @@ key = @python3 flow/stage_key.py $@ --output $(1) --after $(filter %.key,$^) --f
 # synthesis reads the design's own sources from design.json, whose bench settings do not enter its key
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-.PHONY: model platform synth scan floorplan pdn global_place place stitch cts global_route repair route eco final signoff ci-flow
+.PHONY: model platform synth scan floorplan pdn global_place place stitch cts global_route repair route eco eco2 final signoff ci-flow
 .PHONY: check-targets check-targets-bad check-layers check-layers-bad scan-shift scan-shift-bad reset-x reset-x-bad flow-bad clean FORCE
 
 # protocol models, outside CI
@@ -87,6 +87,7 @@ global_route: $(FLOW_DIR)/9_global_route.odb
 repair: $(FLOW_DIR)/9_repair.odb
 route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/10_eco.odb
+eco2: $(FLOW_DIR)/10_eco2.odb
 final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(REPORTS)/final.png $(REPORTS)/final_units.png $(REPORTS)/clock.txt
 
 ci-flow:
@@ -153,6 +154,9 @@ $(KEYS)/10_route.key: $(KEYS)/$(ROUTE_FROM).key FORCE
 $(KEYS)/10_eco.key: $(KEYS)/10_route.key FORCE
 	+$(call key,$(FLOW_DIR)/10_eco.odb,flow/eco.tcl $(SDC_FUNC),GRT_ADJUSTMENT CTS_CLUSTER_SIZE ECO_SETUP_MARGIN ECO_REPAIR_ITERATIONS ECO_REPAIR_TNS ECO_HOLD_MARGIN MAX_UTILIZATION DRT_END_ITER WIRE_RC_FACTOR LAYER_RC_FACTOR THREADS)
 
+$(KEYS)/10_eco2.key: $(KEYS)/10_eco.key FORCE
+	+$(call key,$(FLOW_DIR)/10_eco2.odb,flow/eco.tcl $(SDC_FUNC),GRT_ADJUSTMENT CTS_CLUSTER_SIZE ECO_SETUP_MARGIN ECO_REPAIR_ITERATIONS ECO_REPAIR_TNS ECO_HOLD_MARGIN MAX_UTILIZATION DRT_END_ITER WIRE_RC_FACTOR LAYER_RC_FACTOR THREADS)
+
 $(KEYS)/final.key: $(KEYS)/$(FINAL_FROM).key FORCE
 	+$(call key,$(FLOW_DIR)/final.odb,flow/final.tcl $(SDC_FUNC),THREADS)
 
@@ -191,6 +195,12 @@ $(FLOW_DIR)/10_route.odb: $(KEYS)/10_route.key | $(FLOW_DIR)/$(ROUTE_FROM).odb
 
 $(FLOW_DIR)/10_eco.odb: $(KEYS)/10_eco.key | $(FLOW_DIR)/10_route.odb
 	$(call run,10_eco,flow/eco.tcl)
+
+# a second round on the first round's routed and extracted layout
+$(FLOW_DIR)/10_eco2.odb: export ECO_FROM := 10_eco
+$(FLOW_DIR)/10_eco2.odb: export ECO_TO := 10_eco2
+$(FLOW_DIR)/10_eco2.odb: $(KEYS)/10_eco2.key | $(FLOW_DIR)/10_eco.odb
+	$(call run,10_eco2,flow/eco.tcl)
 
 $(FLOW_DIR)/final.odb: $(KEYS)/final.key | $(FLOW_DIR)/$(FINAL_FROM).odb
 	$(call run,11_final,flow/final.tcl)

@@ -346,6 +346,11 @@ Both limitations can leave two live records of one net at one time (for example 
 either order. Due-now events always follow the records of their time, in decision order. The limitations need a
 per-net chain of live records in the wheel, which is not built.
 
+Event times are 32-bit and are compared without regard to wrap. An event whose time passes 2^32 wraps to a small
+time that is not later than G, so the slice holds ingress and never requests that time again, and only a reset
+frees it. Once G passes 2^32 - 2^17, the idle time limit also wraps at the next scrubber pass and holds
+``ts_req`` low in the same way. The time controller must reset the slice before simulated time nears 2^32.
+
 Verification
 ------------
 
@@ -368,7 +373,8 @@ test=transport,seed=5           transport sequences, shared_ranges, record_turno
 test=backpressure,seed=6        random egress stalls, due_now_behind_record, waiting_head_order (also
                                 ``+test=long_wait``), queued_arc_order, lane_rotation (also ``+test=rotation``)
 test=timesync,seed=7            mixed and stray grants, the idle time limit, quiet_net_alias,
-                                due_now_behind_record, early_step_done, bucket_walk, time_base_behind_done
+                                due_now_behind_record, early_step_done, bucket_walk, time_base_behind_done,
+                                time_wrap
 test=farlist_overflow,seed=8    far delays, a full bank with and without records at G, far-list churn,
                                 far_walk_beside_buckets, give_back_full_bank (also ``+test=give_back``)
 test=reset_mid,seed=9           resets of 8 to 20 cycles, see below
@@ -387,6 +393,44 @@ to be checked, so lane_rotation tests it directly. An arc is held at its lane he
 and twelve zero-delay arcs to the other banks follow it. The third, sixth and ninth of them queue behind the
 held arc and fill its lane, so exactly these three must be missing from the egress while the hold lasts. Three
 trials put the held arc on each lane.
+
+time_wrap takes G to 2^32 - 32 under a time limit of 2^32 - 1 and then schedules an event 40 units later on
+wheel bank 3. The event time wraps to 8, which is not later than G, so ``ts_req`` must stay low for the 300
+cycles that the case watches. The slice then keeps ingress held until a reset, which ends the case. The case
+finishes before the second scrubber pass at the new G, because that pass moves the time limit past the wrap as
+well, and the limit alone then holds ``ts_req`` low.
+
+Surviving mutants
+^^^^^^^^^^^^^^^^^
+
+Mutants of the sign-off draw that no bench run catches are answered by a bench case or by an equivalence proof
+of the mutated RTL against the original (``make formal-mutant-NAME``, with NAME the folder under
+formal/mutants). A proof starts from all registers at zero, with ``scan_en`` low and the unit's inputs changing
+only at the rising edge, and cuts the SRAM arrays so that both sides read the same free word.
+
+======  ====================================  ======================================================================
+Mutant  Change                                Answer
+======  ====================================  ======================================================================
+2       bit 22 of bank 1's earliest time      open (m2_request_bit). The time sync unit alone is not equivalent.
+        stuck at 1 in the ``ts_req`` check    At the top it differs only if bank 1 holds a time at or before G, no
+                                              more than 2^22 before it, while the slice is quiet. The time wrap
+                                              gives times below 2^16 with G above 2^32 - 2^16, so it cannot reach
+                                              that window. A proof needs an invariant on the records in the wheel's
+                                              record memory, which the cut arrays leave free.
+12      clock of egress FIFO entry 0 of       proved (m12_egress_gate). The entry is written at the falling edge
+        wheel bank 0 inverted                 instead of the rising edge, with the same beat. The miter compares
+                                              the bank with an extra output that shows entry 0 as the next rising
+                                              edge sees it, and egress data masked from the first cycle that reads
+                                              and writes entry 0, with that event compared too. K-induction on the
+                                              original bank proves that the event never happens.
+91      sign test of the lane age compare     proved (m91_lane_compare)
+        stuck at 0
+96      lane rotation of the expander         caught by lane_rotation in test=backpressure,seed=6
+103     nonzero test of the lane age          proved (m103_arc_compare)
+        compare stuck at 1
+109     bank 3 left out of the ``ts_req``     caught by time_wrap, where the mutant raises ``ts_req`` with the
+        check                                 wrapped time 8
+======  ====================================  ======================================================================
 
 Resets
 ^^^^^^

@@ -1,20 +1,23 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_checkpoint 10_route
+# a second round starts from the first one's result
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "10_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "10_eco"}]
+load_checkpoint $eco_from
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # timing on the flow's own extraction of the routed database
 set_rc
-extract_rc $flow_dir/10_route.spef
+extract_rc $flow_dir/$eco_from.spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints func
 dont_use_cells
 set setup_before [worst_slack -max -corner ss]
 set hold_before [worst_slack -min -corner ff]
-report_checks -path_delay max -corner ss -group_path_count 10 -format end -digits 1 > $reports/eco_before_setup_ss.txt
-report_checks -path_delay min -corner ff -group_path_count 10 -format end -digits 1 > $reports/eco_before_hold_ff.txt
+report_checks -path_delay max -corner ss -group_path_count 10 -format end -digits 1 > $reports/${eco_to}_before_setup_ss.txt
+report_checks -path_delay min -corner ff -group_path_count 10 -format end -digits 1 > $reports/${eco_to}_before_hold_ff.txt
 puts "eco: before setup [format %.1f $setup_before] hold [format %.1f $hold_before]"
 
 # placement and masters before the change
@@ -241,7 +244,7 @@ foreach net [$block getNets] {
 puts "eco: [clock format [clock seconds] -format %T] wires of $destroyed nets removed"
 set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
 utl::teeStringBegin
-global_route -verbose -congestion_iterations 30 -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
+global_route -verbose -congestion_iterations 30 -congestion_report_file $reports/congestion_$eco_to.rpt -allow_congestion
 set log [utl::teeStringEnd]
 puts $log
 set totals [regexp -all -inline -line {^Total\s.*$} $log]
@@ -257,7 +260,7 @@ if {$overflow > 0} {
 # routing starts again
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $reports/${eco_to}_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1} message]
   set log [utl::teeStringEnd]
   puts $log
   if {!$failed} {
@@ -283,17 +286,17 @@ for {set attempt 1} {1} {incr attempt} {
 puts "eco: [clock format [clock seconds] -format %T] detailed route done"
 
 set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set channel [open $reports/eco_drc.rpt]
+if {[file exists $reports/${eco_to}_drc.rpt]} {
+  set channel [open $reports/${eco_to}_drc.rpt]
   set markers [regexp -all -line {^violation type:} [read $channel]]
   close $channel
 }
 puts "eco: detailed route markers $markers"
-set channel [open $reports/eco.txt w]
+set channel [open $reports/$eco_to.txt w]
 puts $channel "nets_rerouted $destroyed"
 puts $channel "setup_wns_ss_ps_before [format %.1f $setup_before]"
 puts $channel "hold_wns_ff_ps_before [format %.1f $hold_before]"
 puts $channel "drc_markers $markers"
 close $channel
 
-save_checkpoint 10_eco
+save_checkpoint $eco_to

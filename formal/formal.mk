@@ -1,8 +1,8 @@
 # mutant equivalence proofs, included from the main Makefile
 FORMAL_DIR ?= build/formal
 FORMAL_TIMEOUT ?= 1200
-FORMAL_CASES := m91_lane_compare m103_arc_compare
-FORMAL_OPEN := m12_egress_gate m2_request_bit m109_request_valid
+FORMAL_CASES := m91_lane_compare m103_arc_compare m12_egress_gate
+FORMAL_OPEN := m2_request_bit m109_request_valid
 
 .PHONY: formal-mutants formal-mutants-bad formal-mutants-open
 
@@ -18,9 +18,8 @@ formal-mutant-%:
 formal-mutants-bad:
 	FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) tests/cases/formal_mutants_bad/run $(FORMAL_DIR)/bad
 
-# cases not closed: the egress gate miter is undecided, and the time sync mutants are not equivalent at the
-# unit's own ports, since their equivalence rests on the banks never holding a time at or before G while the
-# core is quiet, which no proof covers yet
+# cases not closed: the time sync mutants are not equivalent at the unit's own ports, since their equivalence
+# rests on the banks never holding a time at or before G while the core is quiet, which no proof covers yet
 formal-mutants-open:
 	@status=0; for c in $(FORMAL_OPEN); do \
 	  FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) formal/mutants/prove formal/mutants/$$c $(FORMAL_DIR)/$$c || status=1; \

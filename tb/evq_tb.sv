@@ -1706,6 +1706,38 @@ module evq_tb;
     drain_wheel();
   endtask
 
+  // G just below 2^32 under a time limit of 2^32 - 1, and an arc on bank 3 whose event time wraps to 8. The held
+  // time is then not later than G, so ts_req must stay low. The slice keeps ingress held from then on, and only a
+  // reset frees it. The case runs while at most one scrubber pass has ended at the new G, because the limit wraps
+  // at the second one and holds ts_req low by itself.
+  task automatic time_wrap();
+    int source = RESERVED_NET + 59;
+    int target = RESERVED_NET + 63;
+    bit [31:0] base = 32'hfffdffff;
+    settle();
+    chain(0, source, RESERVED_ARC + 250, target, 0, 40, 40, 0);
+    send_net_init(0, target, 0);
+    wait_quiet();
+    send_time_base(0, base, 2'd1);
+    while (model.granted != base)
+      tick();
+    ticks(200);
+    release_step();
+    wait_request();
+    if (requested != 32'hffffffff)
+      fail($sformatf("request %0d after the time base, expected the limit 4294967295", requested));
+    grant_now(32'hffffffe0);
+    wait_reply_phase();
+
+    send_net_change(0, source, 1, model.granted);
+    release_step();
+    ticks(300);
+    if (ts_req)
+      fail("ts_req high while an event at the wrapped time 8 is held");
+
+    apply_reset(12, 0);
+  endtask
+
   task automatic test_timesync();
     boot(12, 1, 0, 20, 15, 1, 60);
     reply_latency_max = 60;
@@ -1747,6 +1779,11 @@ module evq_tb;
     round_stim_max = 6;
     reply_latency_max = 120;
     closed_loop(30);
+
+    grant_mode = GRANT_NEXT;
+    reply_percent = 0;
+    round_stim_max = 0;
+    time_wrap();
   endtask
 
   // far list, a full bank, overflow status
