@@ -187,6 +187,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $split_nets clock leaves split"
 
+# the repairs estimate every net that they change from placement, since with no estimate made first they fall
+# back to wire-load models (EST-0027), which give a changed net no wire at all; the first round's setup repair
+# gained 124 ps that way and nothing after routing. The estimate follows the edits above, so that no net is left
+# invalid (EST-0104), and the extraction is then read again over it.
+estimate_parasitics -placement
+read_spef -corner ss $flow_dir/$eco_from.spef
+read_spef -corner ff $flow_dir/$eco_from.spef
+report_checks -path_delay max -corner ss -format end -digits 1 -group_path_count 1
 puts "eco: [clock format [clock seconds] -format %T] repair starts"
 
 # slew and capacitance, then setup, on the extracted parasitics; a net that repair creates has no parasitics

@@ -141,3 +141,95 @@ The electrical misses have three causes, read from the netlist that sign-off jud
   that the flow's extraction of the same layout puts under it.
 
 The ECO stage takes all three in the next run, ahead of its setup and hold repair.
+
+ECO round on run 6 (run 7)
+--------------------------
+
+Run 7 is run 6's routed database through the ECO stage (flow/eco.tcl of commit 4be8edc), then fill, stream and
+sign-off. The first attempt of the stage kept every wire and routed only the changed nets, with the global
+router's incremental mode opened in a fresh session. That mode holds no routes there, so the 16,456 changed nets
+got no guides, and the detailed router read the layout as 4.4 million markers after three passes. The stage
+now removes every signal wire and routes the layout again from a new global route, on the global-route stage's
+settings.
+
+Before its repairs the stage spreads the tie cells (repair_tie_fanout, 396 tie cells), buffers again the 34
+input ports whose loads the setup repairs had moved onto the port net, keeps every input port buffer out of
+reach of the repairs, and splits the four clock leaves with more than 30 loads among copies of their buffer::
+
+    eco: 34 input ports buffered again, 184 port buffers kept from repair
+    eco: clock net clknet_leaf_84_clk with 58 loads split into 12, 24, 22
+    eco: clock net clknet_leaf_136_clk with 50 loads split into 16, 21, 13
+    eco: clock net clknet_leaf_50_clk_regs with 33 loads split into 9, 24
+    eco: clock net clknet_leaf_51_clk_regs with 32 loads split into 8, 24
+
+Its setup repair (5% of the failing endpoints, 3,000 iterations) read -234.5 ps before and -110.1 ps after, and
+hold repair put in 393 buffers. Detailed routing went from 66,423 markers to none in 47 minutes. The final
+extraction then read the setup as it was before the repair::
+
+    final: setup_wns_ss_ps -230.8
+    final: setup_tns_ss_ps -169547.9
+    final: hold_wns_ff_ps -14.8
+    final: hold_tns_ff_ps -173.0
+    final: instances 115471
+    final: slvt_pct 13.07
+
+The log explains it: every repair printed EST-0027 (no estimated parasitics, using wire-load models). A net
+that a repair changes loses its extracted parasitics, and with no estimate made in the session it is timed
+with no wire at all. The repairs therefore judged every change on nets without wires. Hold was repaired the
+same way, which left 34 scan-input endpoints short, and repair_design left 45 pins over the slew limit. The stage
+now estimates from placement after its edits and reads the extraction back over the estimate, so that a changed
+net is timed from placement and every other net from the extraction. A second round with that change runs as
+stage eco2 on run 7's layout.
+
+The ten worst setup endpoints of run 7 at SS (build/flow/reports/final_setup_ss.txt)::
+
+    g_lane[1].u_lane.g_slot[3].u_gate.u_cell_15   -230.8   clock-gate enable
+    g_lane[1].u_lane.g_slot[3].u_gate.u_cell_13   -230.6   clock-gate enable
+    g_lane[1].u_lane.g_slot[3].u_gate.u_cell_14   -229.1   clock-gate enable
+    g_lane[1].u_lane.g_slot[0].stored[40]         -228.0
+    g_lane[1].u_lane.g_slot[3].u_gate.u_cell_12   -226.7   clock-gate enable
+    g_lane[1].u_lane.g_slot[0].stored[38]         -222.8
+    g_lane[1].u_lane.g_slot[1].stored[51]         -222.4
+    g_lane[0].u_lane.g_slot[0].stored[10]         -217.8
+    g_lane[0].u_lane.g_slot[0].stored[8]          -217.0
+    g_lane[0].u_lane.g_slot[0].stored[17]         -212.9
+
+The worst path starts at g_wheel[2].u_wheel.result_lane[2]. The gate copies of the lane slots were on the two
+split leaves, so their clock now arrives earlier than in run 6, which moved the worst endpoint from the lanes'
+result_give_back to the slot gates by the same amount. The clock report of run 7 (scripts/clock_report.tcl):
+
+======  ==========================  ==========  ==========
+Corner  Registers min/mean/max      Skew        SRAM mean
+======  ==========================  ==========  ==========
+SS      276.0 / 309.6 / 376.9       100.9       335.4
+TT      203.6 / 231.1 / 290.5       86.9        249.4
+FF      165.2 / 190.1 / 247.9       82.7        203.6
+======  ==========================  ==========  ==========
+
+Sign-off of run 7 (``signoff run signoff/evq.toml -j 8 --record``, 28 minutes) ended in SIGNOFF FAIL with 25
+groups passing::
+
+    OPEN  slack        33 of 36 items passed
+        fail setup/func/SS: -0.23077 ns (at least 0), g_wheel[2].u_wheel.result_lane[2]/QN to
+             g_lane[1].u_lane.g_slot[3].u_gate.u_cell_15/ENA; 2051 of 25354 endpoints miss, by 169.5 ns in all
+        fail hold/func/FF: -0.014827 ns (at least 0), arc[11]/QN to g_wheel[2].u_wheel.g_queue[4].stored[14]/SI;
+             34 of 25353 endpoints miss, by 0.173 ns in all
+    FAIL  electrical   7 of 15 items passed
+        fail slew/func/SS: 45 pins over; worst place27361/A 0.4071 ns (at most 0.32)
+
+Port buffers, capacitance, tie-cell slew and clock slew at TT pass, and their rows left signoff/pending. IR drop
+is 2.16% on VSS (15.1 mV) and power 175.8 mW, both estimates.
+
+=================  ===============  ===============
+Figure             Run 6            Run 7
+=================  ===============  ===============
+Setup WNS, SS      -232.8 ps        -230.8 ps
+Setup TNS, SS      -169.9 ns        -169.5 ns
+Hold WNS, FF       -26.2 ps         -14.8 ps
+Hold endpoints     182              34
+Slew pins, SS      157              45
+Clock slew, TT     4 pins over      met
+Port buffers       34 ports         met
+Register skew, SS  185.2 ps         100.9 ps
+Instances          114,556          115,471
+=================  ===============  ===============
