@@ -252,9 +252,9 @@ all registers at SS, which is what the setup budget of the pending read path can
 with 8 ps of uncertainty, and the flow repairs it with a margin of 15 ps, so a skew within the target costs hold
 buffers only on the shortest paths.
 
-The tree as built misses that target. In run 7 (scripts/clock_report.tcl on the final extraction) the register
-clock pins arrive at 309.6 ps on average at SS, with 100.9 ps between the earliest and the latest (86.9 ps at
-TT, 82.7 ps at FF), and the SRAM clock pins at 335.4 ps. The latest pins are those behind clock-gate copies,
+The tree as built misses that target. In run 8 (scripts/clock_report.tcl on the final extraction) the register
+clock pins arrive at 309.9 ps on average at SS, with 104.3 ps between the earliest and the latest (90.5 ps at
+TT, 85.4 ps at FF), and the SRAM clock pins at 338.4 ps. The latest pins are those behind clock-gate copies,
 whose output lags their clock pin.
 
 The netlist has 67 clock gates of 46 to 82 registers each. In layout each gate is copied so that every copy

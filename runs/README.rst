@@ -8,8 +8,9 @@ runs use ideal clocks and placement parasitics,
 the clock-tree row placement parasitics with the built tree, the global-route row global-route parasitics, and
 the sign-off row sign-off's own extraction. DRC counts the router's markers. Instances count standard cells
 and macros without taps and fill. Run 4 used the RTL of commit 4fdb8f4 with the flow of commit e329871; its
-rows are stages of one run. Run 7 is run 6's routed database through one ECO round; its ECO row is the
-repair's own view, in which the changed nets had no wire. Records of the runs are in the files named in the last
+rows are stages of one run. Run 7 is run 6's routed database through one ECO round and run 8 is run 7's through a second. Run 7's ECO row is the
+repair's own view, in which the changed nets had no wire, and run 8's is its repair's view on placement
+estimates for the changed nets. Records of the runs are in the files named in the last
 column.
 
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================
@@ -32,4 +33,7 @@ Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC
 7      290f5cf   ECO (own view)    -110.1    -52,688      +5.1     0         0      115,471    n/a             closure
 7      290f5cf   final (own)       -230.8    -169,548     -14.8    0         0      115,471    n/a             closure
 7      290f5cf   sign-off          -230.8    -169,500     -14.8    0         0      115,471    15,011          closure
+8      290f5cf   ECO2 (own view)   -182.7    -142,003     +5.1     0         0      115,652    n/a             closure
+8      290f5cf   final (own)       -157.2    -99,981      -18.2    0         0      115,652    n/a             closure
+8      290f5cf   sign-off          -157.2    -99,980      -18.2    0         0      115,652    15,033          closure
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================

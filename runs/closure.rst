@@ -233,3 +233,82 @@ Port buffers       34 ports         met
 Register skew, SS  185.2 ps         100.9 ps
 Instances          114,556          115,471
 =================  ===============  ===============
+
+Second ECO round (run 8)
+------------------------
+
+Run 8 is run 7's routed database through the stage eco2 (flow/eco.tcl of commit 437f19d, which estimates the
+changed nets from placement and reads the extraction back over the estimate), then fill, stream and sign-off.
+The structural steps found nothing left to do (no port without its buffer, no clock leaf over 30 loads), and
+no repair printed EST-0027. repair_design buffered 27 nets over 90% of their slew limit. The setup repair went
+from -230.8 ps to -182.7 ps in its own view (32 buffers removed, 60 inserted, 310 cells resized, 160 of them to
+a faster threshold voltage), and hold repair put in 24 buffers to reach +5.1 ps. Detailed routing went from
+66,376 markers to none in 50 minutes. The final extraction gave::
+
+    final: setup_wns_ss_ps -157.2
+    final: setup_tns_ss_ps -99980.9
+    final: hold_wns_ff_ps -18.2
+    final: hold_tns_ff_ps -380.2
+    final: instances 115652
+    final: slvt_pct 13.16
+
+Setup came out 25 ps better than the repair's view. Hold came out worse: the round repairs hold to a 5 ps
+margin on the previous route's parasitics and then routes every net again, and the new route moves short
+paths by up to 23 ps. The misses are spread over unrelated endpoints (u_front.u_expander.lane_select[4] -18.2,
+g_wheel[0].u_wheel.late_status[16] -18.1, arc[163] -15.0, ts_req -11.5). Closing them needs either a route that
+keeps the unchanged nets' wires, which the detailed router did not give in a fresh session, or a hold margin
+that covers the reroute; neither was tried.
+
+The ten worst setup endpoints at SS::
+
+    g_lane[0].u_lane.g_slot[0].u_gate.u_cell_14   -157.2   clock-gate enable
+    g_lane[0].u_lane.g_slot[0].u_gate.u_cell_12   -155.1   clock-gate enable
+    g_lane[0].u_lane.g_slot[0].u_gate.u_cell_9    -153.5   clock-gate enable
+    g_lane[0].u_lane.g_slot[0].u_gate.u_cell_13   -152.8   clock-gate enable
+    g_lane[0].u_lane.g_slot[0].u_gate.u_cell_10   -145.7   clock-gate enable
+    g_lane[2].u_lane.result_give_back             -139.2
+    g_lane[0].u_lane.g_slot[0].u_gate.u_cell_11   -138.3   clock-gate enable
+    g_lane[0].u_lane.g_slot[1].stored[32]         -137.3
+    g_lane[0].u_lane.g_slot[2].stored[47]         -137.2
+    g_lane[0].u_lane.g_slot[2].stored[53]         -137.1
+
+The clock report of run 8:
+
+======  ==========================  ==========  ==========
+Corner  Registers min/mean/max      Skew        SRAM mean
+======  ==========================  ==========  ==========
+SS      263.6 / 309.9 / 368.0       104.3       338.4
+TT      192.6 / 231.4 / 283.0       90.5        252.0
+FF      154.8 / 190.3 / 240.2       85.4        205.9
+======  ==========================  ==========  ==========
+
+The first round of run 8 is run 7's, made with the eco.tcl of commit 4be8edc and adopted into the stage keys of
+the later script. ``make signoff`` from an empty build/ runs both rounds with the later script, and that was not
+run, so a clean rebuild is expected to differ from run 8 in its figures.
+
+Sign-off of run 8 (``signoff run signoff/evq.toml -j 8 --record``, 34 minutes) ended in SIGNOFF OPEN: 26 groups
+pass, and slack and electrical hold only the misses that signoff/pending lists::
+
+    OPEN  slack        33 of 36 items passed
+        fail setup/func/SS: -0.15718 ns (at least 0), g_wheel[0].u_wheel.now_bucket[0]/QN to
+             g_lane[0].u_lane.g_slot[0].u_gate.u_cell_14/ENA; 1966 of 25354 endpoints miss, by 99.98 ns in all
+        fail hold/func/FF: -0.018166 ns (at least 0), u_front.u_expander.lane_select[4]/QN to
+             g_lane[0].u_lane.result_cancel/SI; 81 of 25353 endpoints miss, by 0.3802 ns in all
+    OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 39 pins over; worst _110594_/A2 0.4662 ns (at most 0.32)
+    SIGNOFF OPEN evq (not signed off): 26 passed; open: slack, electrical
+
+Power is 175.9 mW and IR drop 2.16% on VSS (15.1 mV), both estimates. The own checks pass on run 8 and on its
+abstract. Run 8 is the layout of release 1.0, which is not signed off.
+
+=================  ===============  ===============  ===============
+Figure             Run 6            Run 7            Run 8
+=================  ===============  ===============  ===============
+Setup WNS, SS      -232.8 ps        -230.8 ps        -157.2 ps
+Setup TNS, SS      -169.9 ns        -169.5 ns        -100.0 ns
+Hold WNS, FF       -26.2 ps         -14.8 ps         -18.2 ps
+Hold endpoints     182              34               81
+Slew pins, SS      157              45               39
+Register skew, SS  185.2 ps         100.9 ps         104.3 ps
+Instances          114,556          115,471          115,652
+=================  ===============  ===============  ===============
