@@ -34,8 +34,11 @@ GRT_REPAIR_TNS ?= 1
 GRT_REPAIR_ITERATIONS ?= 300
 DRT_END_ITER ?= 64
 ROUTE_FROM ?= 9_repair
-FINAL_FROM ?= 10_eco2
+FINAL_FROM ?= 10_eco3
 ECO_HOLD_MARGIN ?= 5
+ECO_SLEW_MARGIN ?= 10
+ECO3_HOLD_MARGIN ?= 25
+ECO3_SLEW_MARGIN ?= 25
 ECO_SETUP_MARGIN ?= 5
 ECO_REPAIR_ITERATIONS ?= 3000
 ECO_REPAIR_TNS ?= 5
@@ -47,7 +50,7 @@ SDC_FUNC := constraints/func.sdc constraints/interface.sdc
 SDC_SHIFT := constraints/shift.sdc constraints/interface.sdc
 PIN_ORDER := flow/pins/south.order
 
-export THREADS LANES GPL_TIMING_DRIVEN PLATFORM_DIR FLOW_DIR TOP UTILIZATION PLACE_DENSITY MAX_UTILIZATION REPAIR_HOLD REPAIR_TNS HOLD_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BALANCE CTS_BALANCE_RADIUS CTS_GATE_FANOUT CTS_GATE_SPAN CTS_REPAIR_ITERATIONS CTS_REPAIR_TNS GRT_ADJUSTMENT WIRE_RC_FACTOR LAYER_RC_FACTOR GRT_REPAIR_TNS GRT_REPAIR_ITERATIONS ROUTE_FROM FINAL_FROM ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_ITERATIONS ECO_REPAIR_TNS DRT_END_ITER SCAN_STITCH_TCL
+export THREADS LANES GPL_TIMING_DRIVEN PLATFORM_DIR FLOW_DIR TOP UTILIZATION PLACE_DENSITY MAX_UTILIZATION REPAIR_HOLD REPAIR_TNS HOLD_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BALANCE CTS_BALANCE_RADIUS CTS_GATE_FANOUT CTS_GATE_SPAN CTS_REPAIR_ITERATIONS CTS_REPAIR_TNS GRT_ADJUSTMENT WIRE_RC_FACTOR LAYER_RC_FACTOR GRT_REPAIR_TNS GRT_REPAIR_ITERATIONS ROUTE_FROM FINAL_FROM ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO3_HOLD_MARGIN ECO3_SLEW_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_ITERATIONS ECO_REPAIR_TNS DRT_END_ITER SCAN_STITCH_TCL
 export SDC_FUNC SDC_SHIFT PIN_ORDER
 export CLOCK_PERIOD_PS
 export OMP_NUM_THREADS := $(THREADS)
@@ -67,7 +70,7 @@ key = @python3 flow/stage_key.py $@ --output $(1) --after $(filter %.key,$^) --f
 # synthesis reads the design's own sources from design.json, whose bench settings do not enter its key
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-.PHONY: model platform synth scan floorplan pdn global_place place stitch cts global_route repair route eco eco2 final signoff ci-flow
+.PHONY: model platform synth scan floorplan pdn global_place place stitch cts global_route repair route eco eco2 eco3 final signoff ci-flow
 .PHONY: check-targets check-targets-bad check-layers check-layers-bad scan-shift scan-shift-bad reset-x reset-x-bad flow-bad clean FORCE
 
 # protocol models, outside CI
@@ -88,6 +91,7 @@ repair: $(FLOW_DIR)/9_repair.odb
 route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/10_eco.odb
 eco2: $(FLOW_DIR)/10_eco2.odb
+eco3: $(FLOW_DIR)/10_eco3.odb
 final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(REPORTS)/final.png $(REPORTS)/final_units.png $(REPORTS)/clock.txt
 
 ci-flow:
@@ -152,10 +156,13 @@ $(KEYS)/10_route.key: $(KEYS)/$(ROUTE_FROM).key FORCE
 	+$(call key,$(FLOW_DIR)/10_route.odb,flow/route.tcl,DRT_END_ITER THREADS)
 
 $(KEYS)/10_eco.key: $(KEYS)/10_route.key FORCE
-	+$(call key,$(FLOW_DIR)/10_eco.odb,flow/eco.tcl $(SDC_FUNC),GRT_ADJUSTMENT CTS_CLUSTER_SIZE ECO_SETUP_MARGIN ECO_REPAIR_ITERATIONS ECO_REPAIR_TNS ECO_HOLD_MARGIN MAX_UTILIZATION DRT_END_ITER WIRE_RC_FACTOR LAYER_RC_FACTOR THREADS)
+	+$(call key,$(FLOW_DIR)/10_eco.odb,flow/eco.tcl $(SDC_FUNC),GRT_ADJUSTMENT CTS_CLUSTER_SIZE ECO_SETUP_MARGIN ECO_REPAIR_ITERATIONS ECO_REPAIR_TNS ECO_HOLD_MARGIN ECO_SLEW_MARGIN MAX_UTILIZATION DRT_END_ITER WIRE_RC_FACTOR LAYER_RC_FACTOR THREADS)
 
 $(KEYS)/10_eco2.key: $(KEYS)/10_eco.key FORCE
-	+$(call key,$(FLOW_DIR)/10_eco2.odb,flow/eco.tcl $(SDC_FUNC),GRT_ADJUSTMENT CTS_CLUSTER_SIZE ECO_SETUP_MARGIN ECO_REPAIR_ITERATIONS ECO_REPAIR_TNS ECO_HOLD_MARGIN MAX_UTILIZATION DRT_END_ITER WIRE_RC_FACTOR LAYER_RC_FACTOR THREADS)
+	+$(call key,$(FLOW_DIR)/10_eco2.odb,flow/eco.tcl $(SDC_FUNC),GRT_ADJUSTMENT CTS_CLUSTER_SIZE ECO_SETUP_MARGIN ECO_REPAIR_ITERATIONS ECO_REPAIR_TNS ECO_HOLD_MARGIN ECO_SLEW_MARGIN MAX_UTILIZATION DRT_END_ITER WIRE_RC_FACTOR LAYER_RC_FACTOR THREADS)
+
+$(KEYS)/10_eco3.key: $(KEYS)/10_eco2.key FORCE
+	+$(call key,$(FLOW_DIR)/10_eco3.odb,flow/eco.tcl $(SDC_FUNC),GRT_ADJUSTMENT CTS_CLUSTER_SIZE ECO_SETUP_MARGIN ECO_REPAIR_ITERATIONS ECO_REPAIR_TNS ECO3_HOLD_MARGIN ECO3_SLEW_MARGIN MAX_UTILIZATION DRT_END_ITER WIRE_RC_FACTOR LAYER_RC_FACTOR THREADS)
 
 $(KEYS)/final.key: $(KEYS)/$(FINAL_FROM).key FORCE
 	+$(call key,$(FLOW_DIR)/final.odb,flow/final.tcl $(SDC_FUNC),THREADS)
@@ -178,6 +185,9 @@ $(FLOW_DIR)/6_place.odb: $(KEYS)/6_place.key | $(FLOW_DIR)/5_global_place.odb
 $(FLOW_DIR)/7_stitch.odb: $(KEYS)/7_stitch.key | $(FLOW_DIR)/6_place.odb
 	$(call run,7_stitch,flow/stitch.tcl)
 
+$(REPORTS)/scan_chains.txt: $(FLOW_DIR)/7_stitch.odb
+	@test -f $@ || { echo "$@ missing after the stitch stage"; exit 1; }
+
 $(FLOW_DIR)/8_cts_tree.odb: $(KEYS)/8_cts_tree.key | $(FLOW_DIR)/7_stitch.odb
 	$(call run,8_cts_tree,flow/cts.tcl)
 
@@ -196,14 +206,28 @@ $(FLOW_DIR)/10_route.odb: $(KEYS)/10_route.key | $(FLOW_DIR)/$(ROUTE_FROM).odb
 $(FLOW_DIR)/10_eco.odb: $(KEYS)/10_eco.key | $(FLOW_DIR)/10_route.odb
 	$(call run,10_eco,flow/eco.tcl)
 
-# a second round on the first round's routed and extracted layout
-$(FLOW_DIR)/10_eco2.odb: export ECO_FROM := 10_eco
-$(FLOW_DIR)/10_eco2.odb: export ECO_TO := 10_eco2
+# a second round on the first round's routed and extracted layout; the round's settings are private, so that
+# the rounds before it, built as its prerequisites, keep their own
+$(FLOW_DIR)/10_eco2.odb: private export ECO_FROM := 10_eco
+$(FLOW_DIR)/10_eco2.odb: private export ECO_TO := 10_eco2
 $(FLOW_DIR)/10_eco2.odb: $(KEYS)/10_eco2.key | $(FLOW_DIR)/10_eco.odb
 	$(call run,10_eco2,flow/eco.tcl)
 
+# a third round on the second one's layout, with margins for what the new route moves: hold at 5 ps came back
+# at -18.2 ps and slew at 10% left 39 pins over in the second round
+$(FLOW_DIR)/10_eco3.odb: private export ECO_FROM := 10_eco2
+$(FLOW_DIR)/10_eco3.odb: private export ECO_TO := 10_eco3
+$(FLOW_DIR)/10_eco3.odb: private export ECO_HOLD_MARGIN := $(ECO3_HOLD_MARGIN)
+$(FLOW_DIR)/10_eco3.odb: private export ECO_SLEW_MARGIN := $(ECO3_SLEW_MARGIN)
+$(FLOW_DIR)/10_eco3.odb: $(KEYS)/10_eco3.key | $(FLOW_DIR)/10_eco2.odb
+	$(call run,10_eco3,flow/eco.tcl)
+
 $(FLOW_DIR)/final.odb: $(KEYS)/final.key | $(FLOW_DIR)/$(FINAL_FROM).odb
 	$(call run,11_final,flow/final.tcl)
+
+# the final stage also writes the netlist, DEF and SPEF, which the GDS, the views and sign-off read
+$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
+	@test -f $@ || { echo "$@ missing after the final stage"; exit 1; }
 
 # the layer map reads its LEFs relative to the DEF's folder
 $(KEYS)/klayout.key: $(KEYS)/platform.key FORCE

@@ -199,14 +199,18 @@ puts "eco: [clock format [clock seconds] -format %T] repair starts"
 
 # slew and capacitance, then setup, on the extracted parasitics; a net that repair creates has no parasitics
 # until it is routed. Sign-off found pins up to 23 ps over the 320 ps slew limit that the flow's extraction of
-# the same layout put under it (run 6), so slew and capacitance are repaired to 10% under their limits.
+# the same layout put under it (run 6), so slew and capacitance are repaired to ECO_SLEW_MARGIN percent under
+# their limits (10 in the first two rounds). The route that follows the repair moves every net, which left 39
+# pins over the limit after the second round (run 8), so the third round repairs to 25% under.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) -max_iterations $::env(ECO_REPAIR_ITERATIONS) -max_utilization $::env(MAX_UTILIZATION)
 
 # hold with scan_en free, for the shift paths; both modes hold scan_en constant, so its own hold checks at the
-# scan enables are left out
+# scan enables are left out. The margin covers what the new route moves a short path: with 5 ps in the second
+# round, paths repaired to +5.1 ps came back at -18.2 ps (run 8), so the third round repairs to 25 ps.
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -max_utilization $::env(MAX_UTILIZATION)
