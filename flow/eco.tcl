@@ -206,7 +206,17 @@ set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MA
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) -max_iterations $::env(ECO_REPAIR_ITERATIONS) -max_utilization $::env(MAX_UTILIZATION)
+if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) -max_iterations $::env(ECO_REPAIR_ITERATIONS) -max_utilization $::env(MAX_UTILIZATION)
+} else {
+  puts "eco: setup repair left out"
+}
+
+# hold repair may buffer an input port's net, which a kept port buffer leaves without a load to take
+# (RSZ-3009 on scan_in[12] at a 25 ps margin), so the port buffers are free again from here
+foreach inst $port_buffers {
+  unset_dont_touch [sta::find_instance [$inst getName]]
+}
 
 # hold with scan_en free, for the shift paths; both modes hold scan_en constant, so its own hold checks at the
 # scan enables are left out. The margin covers what the new route moves a short path: with 5 ps in the second
@@ -216,9 +226,6 @@ set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -max_utilization $::env(MAX_UTILIZATION)
 unset_path_exceptions -hold -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
-foreach inst $port_buffers {
-  unset_dont_touch [sta::find_instance [$inst getName]]
-}
 global_connect
 
 # only new, moved and resized cells move
