@@ -416,12 +416,19 @@ only at the rising edge, and cuts the SRAM arrays so that both sides read the sa
 ======  ====================================  ======================================================================
 Mutant  Change                                Answer
 ======  ====================================  ======================================================================
-2       bit 22 of bank 1's earliest time      open (m2_request_bit). The time sync unit alone is not equivalent.
-        stuck at 1 in the ``ts_req`` check    At the top it differs only if bank 1 holds a time at or before G, no
-                                              more than 2^22 before it, while the slice is quiet. The time wrap
-                                              gives times below 2^16 with G above 2^32 - 2^16, so it cannot reach
-                                              that window. A proof needs an invariant on the records in the wheel's
-                                              record memory, which the cut arrays leave free.
+2       bit 22 of bank 1's earliest time      open (m2_request_bit), proved only under two assumptions that no proof
+        stuck at 1 in the ``ts_req`` check    covers. The time sync unit alone is not equivalent. At the top it
+                                              differs only if bank 1, idle, reports a time at or before G while
+                                              the slice is quiet. The case proves the miter with bank 1 shown busy
+                                              in that state, and proves by k-induction that the time sync keeps G
+                                              steady in WAIT_DONE and moves it forward only after two steady cycles
+                                              (time_steady), that the insert queue head holds a time 1 to 2^16 - 1
+                                              after G (insert_queue), and that a steady, idle bank reports a time 1
+                                              to 2^31 - 1 after G (earliest_ahead). The last proof assumes that far
+                                              records read back by the walk lie less than 2^16 after G, an
+                                              invariant on the record memory that the cut arrays leave free, and
+                                              that the bank is idle with no result arriving in the cycle before G
+                                              moves, which follows from the raise condition but is not proved.
 12      clock of egress FIFO entry 0 of       proved (m12_egress_gate). The entry is written at the falling edge
         wheel bank 0 inverted                 instead of the rising edge, with the same beat. The miter compares
                                               the bank with an extra output that shows entry 0 as the next rising

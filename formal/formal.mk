@@ -18,8 +18,8 @@ formal-mutant-%:
 formal-mutants-bad:
 	FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) tests/cases/formal_mutants_bad/run $(FORMAL_DIR)/bad
 
-# cases not closed: the time sync mutants are not equivalent at the unit's own ports, since their equivalence
-# rests on the banks never holding a time at or before G while the core is quiet, which no proof covers yet
+# cases not closed: m2 passes only under two assumptions of its bank proof that no proof covers (far records in
+# the record memory, and a bank frozen before G moves); m109 is caught by the bench and not equivalent
 formal-mutants-open:
 	@status=0; for c in $(FORMAL_OPEN); do \
 	  FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) formal/mutants/prove formal/mutants/$$c $(FORMAL_DIR)/$$c || status=1; \
