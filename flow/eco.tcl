@@ -223,7 +223,14 @@ foreach inst $port_buffers {
 # round, paths repaired to +5.1 ps came back at -18.2 ps (run 8), so the third round repairs to 25 ps.
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -max_utilization $::env(MAX_UTILIZATION)
+# hold buffers may cost setup only where ECO_HOLD_ALLOW_SETUP is set (the first two rounds). At a 25 ps margin
+# they landed on the D pins of lane slot registers whose shift path is short and whose grant path is the worst
+# of the design, and setup went from -157.2 to -189.9 ps (run 9)
+if {![info exists ::env(ECO_HOLD_ALLOW_SETUP)] || $::env(ECO_HOLD_ALLOW_SETUP)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -max_utilization $::env(MAX_UTILIZATION)
+} else {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+}
 unset_path_exceptions -hold -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 global_connect
