@@ -1,17 +1,17 @@
 Runs
 ====
 
-Each row is one run of the flow or of sign-off that decided something. WNS and TNS are setup at SS in mode
-func, hold is the worst hold slack at FF, both in ps. Run 6 estimates wires with the factors of the record
-"Correlation with sign-off" (1.25 at placement, 1.1 at global routing), runs 1 to 4 without them. Placement
-runs use ideal clocks and placement parasitics,
-the clock-tree row placement parasitics with the built tree, the global-route row global-route parasitics, and
-the sign-off row sign-off's own extraction. DRC counts the router's markers. Instances count standard cells
-and macros without taps and fill. Run 4 used the RTL of commit 4fdb8f4 with the flow of commit e329871; its
-rows are stages of one run. Run 7 is run 6's routed database through one ECO round and run 8 is run 7's through a second. Run 7's ECO row is the
-repair's own view, in which the changed nets had no wire, and run 8's is its repair's view on placement
-estimates for the changed nets. Records of the runs are in the files named in the last
-column.
+Each row is one run of the flow or of sign-off that decided something. WNS and TNS are setup at SS in mode func,
+hold is the worst hold slack at FF, both in ps. Run 6 estimates wires with the factors of the record
+"Correlation with sign-off" (1.25 at placement, 1.1 at global routing), runs 1 to 4 without them. Placement runs
+use ideal clocks and placement parasitics, the clock-tree row placement parasitics with the built tree, the
+global-route row global-route parasitics, and the sign-off row sign-off's own extraction. DRC counts the
+router's markers. Instances count standard cells and macros without taps and fill. Run 4 used the RTL of commit
+4fdb8f4 with the flow of commit e329871; its rows are stages of one run. Run 7 is run 6's routed database
+through one ECO round, run 8 is run 7's through a second, and runs 9 and 10 are run 8's through a third, with
+two settings of its hold repair. Run 7's ECO row is the repair's own view, in which the changed nets had no
+wire, and run 8's is its repair's view on placement estimates for the changed nets. Run 9's third round made no
+setup repair, so its ECO row gives only hold. Records of the runs are in the files named in the last column.
 
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================
 Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC    Instances  Cell area um2   Record
@@ -36,4 +36,6 @@ Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC
 8      290f5cf   ECO2 (own view)   -182.7    -142,003     +5.1     0         0      115,652    n/a             closure
 8      290f5cf   final (own)       -157.2    -99,981      -18.2    0         0      115,652    n/a             closure
 8      290f5cf   sign-off          -157.2    -99,980      -18.2    0         0      115,652    15,033          closure
+9      290f5cf   ECO3 (own view)   n/a       n/a          +25.0    0         0      120,827    n/a             closure
+9      290f5cf   final (own)       -189.9    -264,232     -6.6     0         0      120,827    n/a             closure
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================

@@ -312,3 +312,46 @@ Slew pins, SS      157              45               39
 Register skew, SS  185.2 ps         100.9 ps         104.3 ps
 Instances          114,556          115,471          115,652
 =================  ===============  ===============  ===============
+
+Third ECO round (run 9)
+-----------------------
+
+Run 9 is run 8's routed database through the stage eco3 (flow/eco.tcl of commit 29ef045), with 25 ps of hold
+margin in place of 5 ps and slew and capacitance repaired to 25% under their limits in place of 10%. The
+margins follow from run 8, where paths repaired to +5.1 ps came back at -18.2 ps after the new route. The
+round's first attempt stopped in hold repair::
+
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'scan_in[12]'.
+
+The repair wanted to buffer the net of scan_in[12], whose only load is the port buffer that the stage keeps
+from repair, so it had no load to take. The port buffers are now free from the hold repair on. In the same
+attempt the setup repair went from -148.1 to -153.9 ps in its own view over 1,500 moves, so the round leaves
+setup repair out. The second attempt buffered 99 nets for slew (107 pins within 25% of the limit) and put in
+3,442 hold buffers to reach +25.0 ps at FF in its own view. Detailed routing went from 66,169 markers to none
+in 54 minutes. The flow's extraction of the final database gave::
+
+    final: setup_wns_ss_ps -189.9
+    final: setup_tns_ss_ps -264231.5
+    final: hold_wns_ff_ps -6.6
+    final: hold_tns_ff_ps -9.9
+    final: instances 120827
+    final: slvt_pct 12.62
+
+Hold misses only at three scan inputs (g_lane[0].u_lane.result_entry[8]/SI -6.6 ps, g_lane[1] result_entry[2]
+-2.4 ps, g_wheel[2] fifo[72] -0.9 ps), all behind the lanes' result gates, whose copies the new route moved by
+up to 31 ps. A session on the final SPEF (report_check_types at SS, the same figure as sign-off for run 8's 39
+pins) finds 13 pins over the slew limit, worst 365.4 ps, on the QN net of g_lane[0].u_lane.decide_limit[17]
+(an SDFHx1 with six loads, which repair may not resize) and on the scan enables of lane 1's result gate copies.
+
+Setup lost 32.7 ps. The worst path now ends at the D pin of a lane slot register, through a hold buffer::
+
+    g_wheel[2].u_wheel.slot_valid[0]/QN              434.1
+    ...
+    _103274_/Y (AO21x1_ASAP7_75t_SL)                1579.0
+    hold54847/Y (BUFx2_ASAP7_75t_R)       37.4     1616.4
+    g_lane[1].u_lane.g_slot[2].stored[50]/D          1616.9   slack -189.9
+
+Each slot register takes both the short shift path from the slot above and the longest grant path of the
+design. The hold repair ran with -allow_setup_violations, as in the first two rounds, and buffered the shared D
+pin. The round was therefore run again from run 8 with the hold repair bound to keep setup (run 10). Run 9 was
+not taken to sign-off, since its setup is worse than run 8's.
