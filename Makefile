@@ -34,7 +34,7 @@ GRT_REPAIR_TNS ?= 1
 GRT_REPAIR_ITERATIONS ?= 300
 DRT_END_ITER ?= 64
 ROUTE_FROM ?= 9_repair
-FINAL_FROM ?= 10_eco3
+FINAL_FROM ?= 10_eco2
 ECO_HOLD_MARGIN ?= 5
 ECO_SLEW_MARGIN ?= 10
 ECO3_HOLD_MARGIN ?= 25
@@ -216,9 +216,10 @@ $(FLOW_DIR)/10_eco2.odb: $(KEYS)/10_eco2.key | $(FLOW_DIR)/10_eco.odb
 	$(call run,10_eco2,flow/eco.tcl)
 
 # a third round on the second one's layout, with margins for what the new route moves: hold at 5 ps came back
-# at -18.2 ps and slew at 10% left 39 pins over in the second round. Its setup repair is left out, since in
-# the round's first attempt it went from -148.1 to -153.9 ps in its own view over 1,500 moves, and its hold
-# repair keeps setup, since hold buffers that were free to cost setup took it to -189.9 ps (run 9)
+# at -18.2 ps and slew at 10% left 39 pins over in the second round. Its setup repair is left out, since it went
+# from -148.1 to -153.9 ps in its own view over 1,500 moves, and its hold repair keeps setup, since hold buffers
+# that were free to cost setup took it to -189.9 ps (run 9). The round met hold and lost setup to the new route
+# (run 10), so it is built only with FINAL_FROM=10_eco3, and the default final database is the second round's
 $(FLOW_DIR)/10_eco3.odb: private export ECO_FROM := 10_eco2
 $(FLOW_DIR)/10_eco3.odb: private export ECO_TO := 10_eco3
 $(FLOW_DIR)/10_eco3.odb: private export ECO_HOLD_MARGIN := $(ECO3_HOLD_MARGIN)

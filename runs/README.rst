@@ -10,8 +10,10 @@ router's markers. Instances count standard cells and macros without taps and fil
 4fdb8f4 with the flow of commit e329871; its rows are stages of one run. Run 7 is run 6's routed database
 through one ECO round, run 8 is run 7's through a second, and runs 9 and 10 are run 8's through a third, with
 two settings of its hold repair. Run 7's ECO row is the repair's own view, in which the changed nets had no
-wire, and run 8's is its repair's view on placement estimates for the changed nets. Run 9's third round made no
-setup repair, so its ECO row gives only hold. Records of the runs are in the files named in the last column.
+wire, and run 8's is its repair's view on placement estimates for the changed nets. Runs 9 and 10 made no setup
+repair in the third round, so their ECO rows give only hold. Records of the runs are in the files named in the
+last column. runs/signoff.csv is written by ``signoff run --record`` on run 8, the release layout, and
+runs/signoff_run10.csv by the same command on run 10.
 
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================
 Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC    Instances  Cell area um2   Record
@@ -38,4 +40,7 @@ Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC
 8      290f5cf   sign-off          -157.2    -99,980      -18.2    0         0      115,652    15,033          closure
 9      290f5cf   ECO3 (own view)   n/a       n/a          +25.0    0         0      120,827    n/a             closure
 9      290f5cf   final (own)       -189.9    -264,232     -6.6     0         0      120,827    n/a             closure
+10     290f5cf   ECO3 (own view)   n/a       n/a          +25.0    0         0      120,816    n/a             closure
+10     290f5cf   final (own)       -233.0    -239,749     +3.0     0         0      120,816    n/a             closure
+10     290f5cf   sign-off          -233.0    -239,700     +3.0     0         0      120,816    15,421          closure
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================

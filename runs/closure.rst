@@ -355,3 +355,84 @@ Each slot register takes both the short shift path from the slot above and the l
 design. The hold repair ran with -allow_setup_violations, as in the first two rounds, and buffered the shared D
 pin. The round was therefore run again from run 8 with the hold repair bound to keep setup (run 10). Run 9 was
 not taken to sign-off, since its setup is worse than run 8's.
+
+Third ECO round with setup kept (run 10)
+----------------------------------------
+
+Run 10 is run 8's routed database through the stage eco3 again (flow/eco.tcl of commit 79957bb), with the
+hold repair run without -allow_setup_violations. Slew repair was the same as in run 9 (99 nets buffered), and
+hold repair put in 3,454 buffers to reach +25.0 ps in its own view. Detailed routing went from 69,883 markers to
+none in 57 minutes. The final extraction gave::
+
+    final: setup_wns_ss_ps -233.0
+    final: setup_tns_ss_ps -239748.7
+    final: hold_wns_ff_ps 3.0
+    final: hold_tns_ff_ps 0.0
+    final: instances 120816
+    final: slvt_pct 12.62
+
+Hold is met at FF with 3.0 ps to spare, so a margin of 25 ps covered the movement of the new route. Setup lost
+75.8 ps against run 8, although no hold buffer lies on the worst paths. They start at wheel bank 2's slot_valid
+and g_wheel[0].u_wheel.free_map[78] and end at the lane slot gate copies, as in run 8, and cross the die twice.
+Their long wires grew: the buffer place30971 drives its four loads with 119.4 ps of wire delay, and the enable
+net wire43381 with 111.9 ps (101.8 ps in run 8). The 3,454 buffers (1.4% of the cell area) sit mostly at
+scan inputs and short register-to-register paths across the core, and the global route around them made these
+nets longer. Each round routes every net again, so the cross-die grant paths move by tens of picoseconds from
+round to round whatever the repair does.
+
+The ten worst setup endpoints at SS::
+
+    g_lane[0].u_lane.g_slot[0].u_gate.u_cell_14   -233.0   clock-gate enable
+    g_lane[0].u_lane.g_slot[0].u_gate.u_cell_12   -231.0   clock-gate enable
+    g_lane[0].u_lane.g_slot[0].u_gate.u_cell_13   -228.8   clock-gate enable
+    g_lane[0].u_lane.g_slot[0].u_gate.u_cell_9    -228.1   clock-gate enable
+    g_lane[0].u_lane.g_slot[0].u_gate.u_cell_11   -222.1   clock-gate enable
+    g_lane[0].u_lane.g_slot[0].u_gate.u_cell_10   -217.7   clock-gate enable
+    g_lane[0].u_lane.g_slot[0].u_gate.u_cell_8    -197.7   clock-gate enable
+    g_lane[1].u_lane.g_slot[0].u_gate.u_cell_15   -191.5   clock-gate enable
+    g_lane[1].u_lane.g_slot[3].u_gate.u_cell_10   -190.4   clock-gate enable
+    g_lane[1].u_lane.g_slot[3].u_gate.u_cell_8    -190.1   clock-gate enable
+
+The clock report of run 10:
+
+======  ==========================  ==========  ==========
+Corner  Registers min/mean/max      Skew        SRAM mean
+======  ==========================  ==========  ==========
+SS      266.7 / 310.2 / 366.1       99.4        341.9
+TT      195.0 / 231.0 / 279.9       84.9        255.1
+FF      157.2 / 189.7 / 237.5       80.3        208.7
+======  ==========================  ==========  ==========
+
+Sign-off of run 10 (``signoff run signoff/evq.toml -j 8 --record``, 38 minutes, with signoff/pending as it
+stood for run 8) ended in SIGNOFF FAIL with 26 groups passing. Hold passed in both modes, so the pending hold
+rows of run 8 had nothing to cover on this layout::
+
+    FAIL  slack        35 of 38 items passed
+        fail pending/hold/func/FF: nothing fails under the pending row evq:slack:hold/func/FF: remove the row
+        fail pending/hold/shift/FF: nothing fails under the pending row evq:slack:hold/shift/FF: remove the row
+        fail setup/func/SS: -0.233 ns (at least 0), g_wheel[2].u_wheel.slot_valid[1]/QN to
+             g_lane[0].u_lane.g_slot[0].u_gate.u_cell_14/ENA; 3993 of 25354 endpoints miss, by 239.7 ns in all
+    OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 23 pins over; worst _108842_/A2 0.4275 ns (at most 0.32)
+    SIGNOFF FAIL evq (not signed off): 26 passed; failed: slack; open: electrical
+
+Power is 175.9 mW, both estimates as before. The views of run 10 were built and checked, and the own checks
+pass on it. Its sign-off figures are in runs/signoff_run10.csv, which ``signoff run --record`` wrote.
+
+=================  ===============  ===============  ===============
+Figure             Run 8            Run 9            Run 10
+=================  ===============  ===============  ===============
+Setup WNS, SS      -157.2 ps        -189.9 ps        -233.0 ps
+Setup TNS, SS      -100.0 ns        -264.2 ns        -239.7 ns
+Hold WNS, FF       -18.2 ps         -6.6 ps          +3.0 ps
+Hold endpoints     81               3                0
+Slew pins, SS      39               13 (flow)        23
+Register skew, SS  104.3 ps         114.1 ps         99.4 ps
+Instances          115,652          120,827          120,816
+=================  ===============  ===============  ===============
+
+Run 9's slew count is the flow's (report_check_types on its final SPEF, which gave sign-off's 39 pins on run
+8), since run 9 had no sign-off run. Run 8 stays the layout of release 1.0 and the default final database. The
+third round shows that a 25 ps margin closes hold and that the full new route costs the cross-die grant paths
+more setup than the round can repair. What is left is the RTL pipeline stage for setup, and for hold and slew a
+patch that keeps the routed wires of the unchanged nets, which neither round had.
