@@ -7,6 +7,39 @@ load_checkpoint $eco_from
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# ECO_ROUTE full routes every net again (rounds 1 to 3); patch keeps the wires of every net whose pins neither
+# changed nor moved. For patch, the global router takes the stored guides as its routes before any edit, so that
+# it follows the edits and routes only the changed nets, and each net's pins are recorded for the comparison after
+# placement. The detailed router then routes the nets without wires first and leaves the wired ones alone in its
+# first three passes.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$eco_route ni {full patch}} {
+  error "ECO_ROUTE is $eco_route, not full or patch"
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] \
+      [[$inst getMaster] getName]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+if {$eco_route eq "patch"} {
+  set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
+  global_route -start_incremental
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+  puts "eco: [clock format [clock seconds] -format %T] patch route, pins of [dict size $pins_before] wired nets recorded"
+}
+
 # timing on the flow's own extraction of the routed database
 set_rc
 extract_rc $flow_dir/$eco_from.spef
@@ -251,35 +284,68 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# the layout is routed again from a new global route. In a fresh session the global router holds no routes, so
-# its incremental mode gives the changed nets no guides, and the detailed router then treats the old wires of the
-# other nets as obstacles (run 6's first ECO: 4.4 million markers after three passes). Every signal net loses
-# its wires, the global route is made anew on the same settings as the global-route stage, and the detailed
-# router starts from it.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+if {$eco_route eq "patch"} {
+  # the nets whose pins changed or moved lose their wires, and the global router routes them and the new nets
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  set kept [expr {[dict size $pins_before] - $destroyed}]
+  puts "eco: [clock format [clock seconds] -format %T] wires of $destroyed nets removed, $kept kept"
+  utl::teeStringBegin
+  global_route -end_incremental -congestion_report_file $reports/congestion_$eco_to.rpt
+  set log [utl::teeStringEnd]
+  puts $log
+  # the incremental router prints no congestion table, so it gives no overflow figure; it writes the congestion
+  # report only where it leaves an overflow. Whether the patch routes is judged by the detailed router's markers
+  set congested [expr {[file exists $reports/congestion_$eco_to.rpt] && [file size $reports/congestion_$eco_to.rpt] > 0}]
+  puts "eco: [clock format [clock seconds] -format %T] incremental global route done, congestion report [expr {$congested ? "written" : "not written"}]"
+  if {$congested} {
+    error "incremental global routing after the ECO left congestion, see $reports/congestion_$eco_to.rpt"
   }
-}
-puts "eco: [clock format [clock seconds] -format %T] wires of $destroyed nets removed"
-set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
-utl::teeStringBegin
-global_route -verbose -congestion_iterations 30 -congestion_report_file $reports/congestion_$eco_to.rpt -allow_congestion
-set log [utl::teeStringEnd]
-puts $log
-set totals [regexp -all -inline -line {^Total\s.*$} $log]
-if {![llength $totals] || ![regexp {(\d+)\s*$} [lindex $totals end] -> overflow]} {
-  error "no overflow figure in the global router's report"
-}
-puts "eco: [clock format [clock seconds] -format %T] global overflow $overflow"
-if {$overflow > 0} {
-  error "global routing after the ECO left an overflow of $overflow"
+} else {
+  # the layout is routed again from a new global route. In a fresh session the global router holds no routes, so
+  # its incremental mode gives the changed nets no guides, and the detailed router then treats the old wires of the
+  # other nets as obstacles (run 6's first ECO: 4.4 million markers after three passes). Every signal net loses
+  # its wires, the global route is made anew on the same settings as the global-route stage, and the detailed
+  # router starts from it.
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: [clock format [clock seconds] -format %T] wires of $destroyed nets removed"
+  set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
+  utl::teeStringBegin
+  global_route -verbose -congestion_iterations 30 -congestion_report_file $reports/congestion_$eco_to.rpt -allow_congestion
+  set log [utl::teeStringEnd]
+  puts $log
+  set totals [regexp -all -inline -line {^Total\s.*$} $log]
+  if {![llength $totals] || ![regexp {(\d+)\s*$} [lindex $totals end] -> overflow]} {
+    error "no overflow figure in the global router's report"
+  }
+  puts "eco: [clock format [clock seconds] -format %T] global overflow $overflow"
+  if {$overflow > 0} {
+    error "global routing after the ECO left an overflow of $overflow"
+  }
+
 }
 
 # a pin without an access point stops the router (DRT-1231): the nets of its cell lose their wires as well, and
@@ -319,6 +385,7 @@ if {[file exists $reports/${eco_to}_drc.rpt]} {
 }
 puts "eco: detailed route markers $markers"
 set channel [open $reports/$eco_to.txt w]
+puts $channel "eco_route $eco_route"
 puts $channel "nets_rerouted $destroyed"
 puts $channel "setup_wns_ss_ps_before [format %.1f $setup_before]"
 puts $channel "hold_wns_ff_ps_before [format %.1f $hold_before]"
