@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ECO_ROUTE full routes every net again (rounds 1 to 3); patch keeps the wires of every net whose pins neither
-# changed nor moved. For patch, the global router takes the stored guides as its routes before any edit, so that
+# changed nor moved. For patch, the global router routes every net in the session before any edit, so that
 # it follows the edits and routes only the changed nets, and each net's pins are recorded for the comparison after
 # placement. The detailed router then routes the nets without wires first and leaves the wired ones alone in its
 # first three passes.
@@ -29,7 +29,11 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 if {$eco_route eq "patch"} {
+  # the global router makes its routes in this session, since routes restored from stored guides can miss a
+  # pin and break its incremental mode (GRT-0304, then GRT-0228; see flow/repair.tcl). It does not touch the
+  # wires, which the detailed router keeps
   set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
+  global_route -congestion_iterations 30 -allow_congestion
   global_route -start_incremental
   set pins_before [dict create]
   foreach net [$block getNets] {

@@ -25,6 +25,15 @@ proc route_globally {args} {
   return $overflow
 }
 
+# the routes are made again in this session, on the global-route stage's settings and database, so that the
+# router holds them itself. Restored from the stored guides in a fresh session, they missed the driver pin of
+# one net (GRT-0304 on place23957/Y), and the first repair move then stopped the router with an edge usage of
+# 65535 (GRT-0228), in the first build of every stage from an empty build/
+set overflow [route_globally -congestion_iterations 30 -allow_congestion]
+if {$overflow > 0} {
+  error "global routing again at the start of repair left an overflow of $overflow"
+}
+
 # repair on global-route parasitics; what repair moves is routed again incrementally
 estimate_parasitics -global_routing
 global_route -start_incremental
