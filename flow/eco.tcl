@@ -8,10 +8,8 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ECO_ROUTE full routes every net again (rounds 1 to 3); patch keeps the wires of every net whose pins neither
-# changed nor moved. For patch, the global router routes every net in the session before any edit, so that
-# it follows the edits and routes only the changed nets, and each net's pins are recorded for the comparison after
-# placement. The detailed router then routes the nets without wires first and leaves the wired ones alone in its
-# first three passes.
+# changed nor moved. For patch, each wired net's pins (instance, pin, location, orientation, master) are
+# recorded here and compared after placement.
 set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
 if {$eco_route ni {full patch}} {
   error "ECO_ROUTE is $eco_route, not full or patch"
@@ -29,12 +27,6 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 if {$eco_route eq "patch"} {
-  # the global router makes its routes in this session, since routes restored from stored guides can miss a
-  # pin and break its incremental mode (GRT-0304, then GRT-0228; see flow/repair.tcl). It does not touch the
-  # wires, which the detailed router keeps
-  set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
-  global_route -congestion_iterations 30 -allow_congestion
-  global_route -start_incremental
   set pins_before [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -288,68 +280,44 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-if {$eco_route eq "patch"} {
-  # the nets whose pins changed or moved lose their wires, and the global router routes them and the new nets
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
+# the layout is routed again from a new global route of every net, on the same settings as the global-route
+# stage, and the detailed router starts from it. In a fresh session the global router holds no routes of its
+# own, and routes restored from the stored guides can miss a pin (GRT-0304), after which its incremental mode
+# fails (GRT-0228, GRT-0703 in the first patch attempt). With ECO_ROUTE full every signal net loses its wires
+# first: the old wires would otherwise stand as obstacles that the new guides ignore (run 6's first ECO: 4.4
+# million markers after three passes). With patch only the nets whose pins changed or moved lose them, and the
+# detailed router routes those first and leaves the wired nets alone in its first three passes
+set destroyed 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-  set kept [expr {[dict size $pins_before] - $destroyed}]
-  puts "eco: [clock format [clock seconds] -format %T] wires of $destroyed nets removed, $kept kept"
-  utl::teeStringBegin
-  global_route -end_incremental -congestion_report_file $reports/congestion_$eco_to.rpt
-  set log [utl::teeStringEnd]
-  puts $log
-  # the incremental router prints no congestion table, so it gives no overflow figure; it writes the congestion
-  # report only where it leaves an overflow. Whether the patch routes is judged by the detailed router's markers
-  set congested [expr {[file exists $reports/congestion_$eco_to.rpt] && [file size $reports/congestion_$eco_to.rpt] > 0}]
-  puts "eco: [clock format [clock seconds] -format %T] incremental global route done, congestion report [expr {$congested ? "written" : "not written"}]"
-  if {$congested} {
-    error "incremental global routing after the ECO left congestion, see $reports/congestion_$eco_to.rpt"
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
   }
-} else {
-  # the layout is routed again from a new global route. In a fresh session the global router holds no routes, so
-  # its incremental mode gives the changed nets no guides, and the detailed router then treats the old wires of the
-  # other nets as obstacles (run 6's first ECO: 4.4 million markers after three passes). Every signal net loses
-  # its wires, the global route is made anew on the same settings as the global-route stage, and the detailed
-  # router starts from it.
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
+  set name [$net getName]
+  if {$eco_route eq "patch" && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+    incr kept
+    continue
   }
-  puts "eco: [clock format [clock seconds] -format %T] wires of $destroyed nets removed"
-  set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
-  utl::teeStringBegin
-  global_route -verbose -congestion_iterations 30 -congestion_report_file $reports/congestion_$eco_to.rpt -allow_congestion
-  set log [utl::teeStringEnd]
-  puts $log
-  set totals [regexp -all -inline -line {^Total\s.*$} $log]
-  if {![llength $totals] || ![regexp {(\d+)\s*$} [lindex $totals end] -> overflow]} {
-    error "no overflow figure in the global router's report"
-  }
-  puts "eco: [clock format [clock seconds] -format %T] global overflow $overflow"
-  if {$overflow > 0} {
-    error "global routing after the ECO left an overflow of $overflow"
-  }
-
+  odb::dbWire_destroy $wire
+  incr destroyed
+}
+puts "eco: [clock format [clock seconds] -format %T] wires of $destroyed nets removed, $kept kept"
+set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
+utl::teeStringBegin
+global_route -verbose -congestion_iterations 30 -congestion_report_file $reports/congestion_$eco_to.rpt -allow_congestion
+set log [utl::teeStringEnd]
+puts $log
+set totals [regexp -all -inline -line {^Total\s.*$} $log]
+if {![llength $totals] || ![regexp {(\d+)\s*$} [lindex $totals end] -> overflow]} {
+  error "no overflow figure in the global router's report"
+}
+puts "eco: [clock format [clock seconds] -format %T] global overflow $overflow"
+if {$overflow > 0} {
+  error "global routing after the ECO left an overflow of $overflow"
 }
 
 # a pin without an access point stops the router (DRT-1231): the nets of its cell lose their wires as well, and
