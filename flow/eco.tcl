@@ -38,7 +38,17 @@ if {$eco_route eq "patch"} {
 
 # timing on the flow's own extraction of the routed database
 set_rc
-extract_rc $flow_dir/$eco_from.spef
+if {$eco_route eq "patch"} {
+  # extraction rewrites the wires in order and drops the detailed router's patches, after which the kept wires
+  # broke the rules in millions of places (the second patch attempt: 3.7 million markers in the first pass), so
+  # the patch round extracts in a session of its own and reads the result
+  set ::env(EXTRACT_FROM) $eco_from
+  exec openroad -threads $::env(THREADS) -no_init -exit [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+  read_spef -corner ss $flow_dir/$eco_from.spef
+  read_spef -corner ff $flow_dir/$eco_from.spef
+} else {
+  extract_rc $flow_dir/$eco_from.spef
+}
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints func
