@@ -330,8 +330,8 @@ if {$overflow > 0} {
   error "global routing after the ECO left an overflow of $overflow"
 }
 
-# a pin without an access point stops the router (DRT-1231): the nets of its cell lose their wires as well, and
-# routing starts again
+# a pin without an access point stops the router (DRT-1231), which reports every such pin of the pass: the nets
+# of their cells lose their wires as well, and routing starts again. The log escapes the brackets of the names
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/${eco_to}_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1} message]
@@ -340,22 +340,32 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt >= 5 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> blocked]} {
+  set blocked [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $log]]
+  if {$attempt >= 5 || ![llength $blocked]} {
     error $message
   }
-  set inst [$block findInst $blocked]
-  if {$inst eq "NULL"} {
-    error $message
+  set insts {}
+  foreach line $blocked {
+    regexp {Pin (\S+)/[^/\s]+ does not have} $line -> name
+    set inst [$block findInst [string map {\\[ [ \\] ]} $name]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $name, which is not an instance: $message"
+    }
+    lappend insts $inst
   }
   global_route -start_incremental
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set rerouted 0
+  foreach inst [lsort -unique $insts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
     }
   }
   global_route -end_incremental
-  puts "eco: nets of $blocked routed again after DRT-1231"
+  puts "eco: [llength $insts] cells without pin access after DRT-1231, $rerouted of their nets routed again"
 }
 puts "eco: [clock format [clock seconds] -format %T] detailed route done"
 
