@@ -331,7 +331,8 @@ if {$overflow > 0} {
 }
 
 # a pin without an access point stops the router (DRT-1231), which reports every such pin of the pass: the nets
-# of their cells lose their wires as well, and routing starts again. The log escapes the brackets of the names
+# of their cells lose their wires as well, and routing starts again. The names are looked up as printed, and
+# with their brackets unescaped where that finds nothing
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/${eco_to}_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1} message]
@@ -347,7 +348,10 @@ for {set attempt 1} {1} {incr attempt} {
   set insts {}
   foreach line $blocked {
     regexp {Pin (\S+)/[^/\s]+ does not have} $line -> name
-    set inst [$block findInst [string map {\\[ [ \\] ]} $name]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\[ [ \\] ]} $name]]
+    }
     if {$inst eq "NULL"} {
       error "DRT-1231 names $name, which is not an instance: $message"
     }
