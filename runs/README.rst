@@ -9,7 +9,10 @@ global-route row global-route parasitics, and the sign-off row sign-off's own ex
 router's markers. Instances count standard cells and macros without taps and fill. Run 4 used the RTL of commit
 4fdb8f4 with the flow of commit e329871; its rows are stages of one run. Run 7 is run 6's routed database
 through one ECO round, run 8 is run 7's through a second, and runs 9 and 10 are run 8's through a third, with
-two settings of its hold repair. Run 7's ECO row is the repair's own view, in which the changed nets had no
+two settings of its hold repair. Run 11 is ``make signoff`` from an empty build/ in a clean clone (commit
+411beaa, after a first attempt at 7e2b304 stopped in the repair stage); it had reached its second ECO round
+when this table was written. Its route row and its ECO row are the flow's own extraction of the routed database
+after detailed routing and after the first round. Run 7's ECO row is the repair's own view, in which the changed nets had no
 wire, and run 8's is its repair's view on placement estimates for the changed nets. Runs 9 and 10 made no setup
 repair in the third round, so their ECO rows give only hold. Records of the runs are in the files named in the
 last column. runs/signoff.csv is written by ``signoff run --record`` on run 8, the release layout, and
@@ -43,4 +46,11 @@ Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC
 10     290f5cf   ECO3 (own view)   n/a       n/a          +25.0    0         0      120,816    n/a             closure
 10     290f5cf   final (own)       -233.0    -239,749     +3.0     0         0      120,816    n/a             closure
 10     290f5cf   sign-off          -233.0    -239,700     +3.0     0         0      120,816    15,421          closure
+11     411beaa   placement         -137.8    -94,256      +9.9     n/a       n/a    104,312    14,058          closure
+11     411beaa   clock tree        -192.7    -263,638     +7.6     n/a       n/a    111,452    n/a             closure
+11     411beaa   global route      -272.8    -303,118     -82.6    0         n/a    111,452    n/a             closure
+11     411beaa   repair            -345.1    -467,018     +11.5    0         n/a    114,150    n/a             closure
+11     411beaa   route (own)       -260.2    -335,170     -23.1    0         0      114,150    n/a             closure
+11     411beaa   ECO (own view)    -216.3    -212,623     +5.1     0         n/a    115,053    n/a             closure
+11     411beaa   ECO (own)         -282.5    -354,751     -22.3    0         0      115,053    n/a             closure
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================

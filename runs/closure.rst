@@ -436,3 +436,65 @@ Run 9's slew count is the flow's (report_check_types on its final SPEF, which ga
 third round shows that a 25 ps margin closes hold and that the full new route costs the cross-die grant paths
 more setup than the round can repair. What is left is the RTL pipeline stage for setup, and for hold and slew a
 patch that keeps the routed wires of the unchanged nets, which neither round had.
+Build from an empty build/ (run 11)
+-----------------------------------
+
+Run 11 is ``make signoff`` in a clean clone with an empty build/, eight threads. Its first attempt, at commit
+7e2b304, stopped in the repair stage after 64 minutes::
+
+    [WARNING GRT-0304] Fail to restore routing segments from guides for net net23957. The following pins are
+    not covered: place23957/Y .
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (164, 96) usage=65535 limit=3300
+
+The repair stage opens the global-route checkpoint in a fresh session, so the global router restores its routes
+from the stored guides. One restored route missed the pin of a placement buffer, and the first repair move that
+routed it again drove an edge's usage below zero. The stage now routes every net globally in its own session
+before the repair (commit 411beaa); the routes came out as the global-route stage's (33.98% of the capacity,
+1,312,602 um of wire, no overflow). make then built again only the stages whose keys had changed, from repair
+on. Stage times at eight threads: synthesis 2.5 minutes, scan, floorplan and grid 2, global placement 16,
+placement repair 8, stitching and the tree 24, global route 8, repair 21, detailed route 48.5, each full ECO
+round 80.
+
+The stages up to the tree's balancing gave run 6's figures again (placement -137.8 ps, 104,312 instances, the
+tree balanced 578 of 700 gates and SRAM buffers to 323.2 ps, -755.1 ps before its repair). From the tree's
+repair on they differ: setup -192.7 ps with -263.6 ns in all (run 6: -263.5 ns), -272.8 ps at global route
+(run 6: -239.0 ps), and the repair on global-route parasitics took setup from -272.8 to -345.1 ps where run 6's
+went from -239.0 to -215.8 ps. The scripts of these stages are those of run 6 (commit fee81c2 and unchanged
+since, apart from the re-route above), so the tools or their order of work differ; the cause was not found.
+The repair's worst path ends at a pending bank's SRAM address pin (u_crossbar.g_bank[7].u_pending.u_sram
+raddr_in[5]) behind a placement buffer whose net the router's estimate gave 74.4 fF and 294.8 ps of wire, the
+net next to the one whose restored route had missed its pin. Detailed routing ended with no marker, and the
+flow's extraction of the routed database read::
+
+    eco: before setup -260.2 hold -23.1
+
+The first ECO round (full route) buffered 34 input ports again, split four clock leaves, repaired 37 nets for
+slew, reached -216.3 ps of setup in its own view (121 buffers, 739 cells resized) and +5.1 ps of hold (338
+buffers). Routing every net again then gave -282.5 ps of setup (-354.8 ns in all), -22.3 ps of hold (-0.83 ns in
+all) and 47 pins over the slew or capacitance limits at SS, against 166 before the round (a session that reads
+the round's SPEF and runs report_check_types). The round lost setup against its input, as run 10 did. The
+second round's setup repair had reached -192.3 ps in its own view after 1,300 of its 3,000 moves, 65 minutes in,
+when this record was written, so run 11 does not reach sign-off in this session.
+
+Patch route
+-----------
+
+ECO_ROUTE=patch (flow/eco.tcl) keeps the wires of every net whose pins neither changed nor moved: it records
+each wired net's instances, pins, locations, orientations and masters before the edits, removes after placement
+only the wires of the nets whose record changed, routes every net globally, and leaves the detailed router to
+route the nets without wires first (its first three passes leave wired nets alone). On a small routed block
+with one hold buffer this kept all but six of 431 nets unchanged. On run 11's routed database, with the same
+repair as the full round (the repair's figures above repeat to the last digit), it kept 113,945 wires and removed
+1,606. Its attempts:
+
+- The first kept the global router's incremental mode open during the repair, with the routes restored from
+  the stored guides, and stopped at the first setup move (GRT-0703, no segment connecting to a pin position).
+  The repair now runs without it.
+- The second extracted the database in the ECO's own session. Extraction orders the wires again and drops the
+  detailed router's patches, and the first detailed-routing pass over the kept wires reported 3.7 million
+  markers at 70%. The patch round now extracts in a session of its own (flow/extract.tcl) and reads the SPEF.
+- The third found no marker in the first 20% of the first pass and 8,573 at 60%, and two scan flops in the
+  wheel banks had no pin access (DRT-1231 on the SE pins of g_wheel[2].u_wheel.bucket_head[282] and
+  g_wheel[1].u_wheel.bucket_head[340]). The retry loop looked up only the first named cell, so the attempt was
+  stopped; it now takes every cell that the pass names.
+- The fourth removed the wires of the two cells' ten nets after the same DRT-1231 and routed again.
