@@ -497,4 +497,6 @@ repair as the full round (the repair's figures above repeat to the last digit), 
   wheel banks had no pin access (DRT-1231 on the SE pins of g_wheel[2].u_wheel.bucket_head[282] and
   g_wheel[1].u_wheel.bucket_head[340]). The retry loop looked up only the first named cell, so the attempt was
   stopped; it now takes every cell that the pass names.
-- The fourth removed the wires of the two cells' ten nets after the same DRT-1231 and routed again.
+- The fourth removed the wires of the two cells' ten nets after the same DRT-1231 and routed again. Its first
+  pass ended with 82,349 markers (the full route of the same repair: 66,487), and it was still routing when
+  this record was written, so the comparison of the two routes is not in this record.
