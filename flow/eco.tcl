@@ -388,4 +388,10 @@ puts $channel "hold_wns_ff_ps_before [format %.1f $hold_before]"
 puts $channel "drc_markers $markers"
 close $channel
 
+# a round that leaves markers stops here, with its database kept for inspection: the fourth patch attempt ended
+# with 8,573 markers that no later pass changed, and the stage had saved it as its result
+if {$markers > 0} {
+  save_checkpoint ${eco_to}_markers
+  error "detailed routing left $markers markers, see $reports/${eco_to}_drc.rpt and ${eco_to}_markers.odb"
+}
 save_checkpoint $eco_to

@@ -20,4 +20,9 @@ set channel [open $reports/route.txt w]
 puts $channel "drc_markers $markers"
 close $channel
 
+# markers stop the stage, with the database kept for inspection
+if {$markers > 0} {
+  save_checkpoint 10_route_markers
+  error "detailed routing left $markers markers, see $reports/route_drc.rpt and 10_route_markers.odb"
+}
 save_checkpoint 10_route

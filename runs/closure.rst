@@ -498,5 +498,30 @@ repair as the full round (the repair's figures above repeat to the last digit), 
   g_wheel[1].u_wheel.bucket_head[340]). The retry loop looked up only the first named cell, so the attempt was
   stopped; it now takes every cell that the pass names.
 - The fourth removed the wires of the two cells' ten nets after the same DRT-1231 and routed again. Its first
-  pass ended with 82,349 markers (the full route of the same repair: 66,487), and it was still routing when
-  this record was written, so the comparison of the two routes is not in this record.
+  pass ended with 82,349 markers (the full route of the same repair: 66,487), the third with 26,248 and the
+  tenth with 8,575, and the 64 passes ended at 8,573 markers (3,708 shorts, 2,565 end-of-line keep-outs, 1,157
+  corner spacings, 373 metal spacings, 354 end-of-line spacings, 336 cut spacings, 80 cut shorts), mostly
+  between pairs of signal nets, both routed and neither of a fixed wire type. The same count, 8,573, had
+  already stood at 60% of the third attempt's first pass, and no later pass changed it; the cause was not
+  found. The stage saved this database as its result, so flow/eco.tcl and flow/route.tcl now stop on any
+  marker and keep the database under a name of its own (not yet seen to stop in a run of the stage).
+
+The flow's extraction of the patched database (in the session of the next round) read::
+
+    eco: before setup -288.0 hold -5.9
+
+=================  ====================  ====================  ====================
+Figure             Run 11, routed        Round 1, full route   Round 1, patch route
+=================  ====================  ====================  ====================
+Setup WNS, SS      -260.2 ps             -282.5 ps             -288.0 ps
+Hold WNS, FF       -23.1 ps              -22.3 ps              -5.9 ps
+Wires kept         n/a                   none                  113,945 of 115,551
+Markers            0                     0                     8,573
+Route time         48.5 minutes          53 minutes            78 minutes (two runs)
+=================  ====================  ====================  ====================
+
+The two rounds repair alike and differ only in the route. Keeping the unchanged wires held the repaired hold
+paths far better (-5.9 ps against -22.3 ps, from +5.1 ps in the repair's view), and setup came out about the
+same. The patch route is not usable until its stuck markers are understood; the next step is to remove also
+the wires of the kept nets that the markers name and route again, or to remove the kept nets' wires within
+the new and moved cells' boxes before routing. The patch round's second round was stopped.
