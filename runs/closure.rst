@@ -504,7 +504,9 @@ repair as the full round (the repair's figures above repeat to the last digit), 
   between pairs of signal nets, both routed and neither of a fixed wire type. The same count, 8,573, had
   already stood at 60% of the third attempt's first pass, and no later pass changed it; the cause was not
   found. The stage saved this database as its result, so flow/eco.tcl and flow/route.tcl now stop on any
-  marker and keep the database under a name of its own (not yet seen to stop in a run of the stage).
+  marker and keep the database under a name of its own. The end of flow/eco.tcl, run in tclsh with the
+  checkpoint write stubbed, on this round's marker report, stopped with "detailed routing left 8573 markers";
+  flow/route.tcl's copy of the check was not run on a bad input.
 
 The flow's extraction of the patched database (in the session of the next round) read::
 
