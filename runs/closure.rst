@@ -473,8 +473,20 @@ slew, reached -216.3 ps of setup in its own view (121 buffers, 739 cells resized
 buffers). Routing every net again then gave -282.5 ps of setup (-354.8 ns in all), -22.3 ps of hold (-0.83 ns in
 all) and 47 pins over the slew or capacitance limits at SS, against 166 before the round (a session that reads
 the round's SPEF and runs report_check_types). The round lost setup against its input, as run 10 did. The
-second round's setup repair had reached -192.3 ps in its own view after 1,300 of its 3,000 moves, 65 minutes in,
-when this record was written, so run 11 does not reach sign-off in this session.
+second round's setup repair ran for 85 minutes and reached -182.5 ps in its own view (154 buffers, 631 cells
+resized), hold repair put in 220 buffers for +5.1 ps, and detailed routing went from 65,832 markers to none in
+56 minutes. The flow's final extraction gave::
+
+    final: setup_wns_ss_ps -214.3
+    final: setup_tns_ss_ps -266598.2
+    final: hold_wns_ff_ps -4.9
+    final: hold_tns_ff_ps -21.7
+    final: instances 115457
+    final: slvt_pct 12.20
+
+Against run 8 (the same recipe, whose first round was made with an earlier eco.tcl), setup is 57.1 ps worse
+and hold 13.3 ps better; the clock report gives 103.3 ps of register skew at SS (run 8: 104.3 ps). The build
+was writing the views when this record was written, 7 hours into the session, so its sign-off was not run.
 
 Patch route
 -----------
