@@ -473,7 +473,7 @@ slew, reached -216.3 ps of setup in its own view (121 buffers, 739 cells resized
 buffers). Routing every net again then gave -282.5 ps of setup (-354.8 ns in all), -22.3 ps of hold (-0.83 ns in
 all) and 47 pins over the slew or capacitance limits at SS, against 166 before the round (a session that reads
 the round's SPEF and runs report_check_types). The round lost setup against its input, as run 10 did. The
-second round's setup repair ran for 85 minutes and reached -182.5 ps in its own view (154 buffers, 631 cells
+second round's setup repair ran for about 90 minutes and reached -182.5 ps in its own view (154 buffers, 631 cells
 resized), hold repair put in 220 buffers for +5.1 ps, and detailed routing went from 65,832 markers to none in
 56 minutes. The flow's final extraction gave::
 
