@@ -90,6 +90,16 @@ until the bank holds no record at or before G and is then sent to the egress str
 therefore leave in decision order and after every older record of their time, so one net's events at G never
 change order.
 
+A wheel bank is ready for a decision of one of its two pending banks when its insert queue holds a credit for
+it (two for the high bank, since both can be granted in one cycle) and it offers a record, or when no record
+can come free: none is offered, free, being decided, coming back or due. A lone offer goes to the high bank
+only while no lane head waits for the low one. The grant rule reads this readiness across the die, so the bank
+decides it a cycle ahead from its next state, once for each pair of grants that the edge can bring, and
+registers the four results; the grants of the edge pick one in the next cycle, and the lone-offer case is
+completed there with that cycle's low request. The registered readiness equals the rule on the present state
+in every cycle. An assertion in the bank checks that in every bench run, and the case ready_rule_bad (make
+ready-rule-bad) shows it failing the bench on a bank that drops the lone-offer form.
+
 Rounds and time synchronization
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -42,8 +42,9 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
-# arrays stay registers, since every memory in this design is an SRAM macro behind its wrapper
-read_slang --top $top --no-implicit-memories {*}$::env(SLANG_ARGS) {*}$files
+# arrays stay registers, since every memory in this design is an SRAM macro behind its wrapper; assertions are
+# simulation checks and stay out of the netlist
+read_slang --top $top --no-implicit-memories --ignore-assertions {*}$::env(SLANG_ARGS) {*}$files
 hierarchy -check -top $top
 
 # generic synthesis, flat, without the stock adder map

@@ -263,6 +263,13 @@ module evq_wheel_bank
   assign walk_in_window = (walk_data.event_time - granted_time) < TIME_BITS'(64);
   assign walk_continue = walk_step && walk_data.has_next;
 
+  // next states that the registered readiness below reads too
+  logic walk_needed_next;
+  logic walk_active_next;
+
+  assign walk_needed_next = far_valid && (far_ahead < TIME_BITS'(64)) && !walk_start && !walk_active;
+  assign walk_active_next = walk_start || (walk_active && !(walk_step && !walk_data.has_next));
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       walk_needed <= 1'b0;
@@ -271,8 +278,8 @@ module evq_wheel_bank
       walk_link <= 1'b0;
     end
     else begin
-      walk_needed <= far_valid && (far_ahead < TIME_BITS'(64)) && !walk_start && !walk_active;
-      walk_active <= walk_start || (walk_active && !(walk_step && !walk_data.has_next));
+      walk_needed <= walk_needed_next;
+      walk_active <= walk_active_next;
       walk_pending <= walk_start || walk_continue;
       walk_link <= walk_pending;
     end
@@ -395,22 +402,29 @@ module evq_wheel_bank
   );
 
   // bucket heads
+  logic [63:0] bucket_valid_next;
+
+  always_comb begin
+    bucket_valid_next = bucket_valid;
+    for (int bucket = 0; bucket < 64; bucket++) begin
+      if (dequeue_step && (6'(bucket) == now_bucket)) begin
+        bucket_valid_next[bucket] = read_record.has_next;
+      end
+      else if (insert_write && head.in_window && (6'(bucket) == head.event_time[5:0])) begin
+        bucket_valid_next[bucket] = 1'b1;
+      end
+      else if (walk_step && walk_in_window && (6'(bucket) == walk_bucket)) begin
+        bucket_valid_next[bucket] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       bucket_valid <= '0;
     end
     else begin
-      for (int bucket = 0; bucket < 64; bucket++) begin
-        if (dequeue_step && (6'(bucket) == now_bucket)) begin
-          bucket_valid[bucket] <= read_record.has_next;
-        end
-        else if (insert_write && head.in_window && (6'(bucket) == head.event_time[5:0])) begin
-          bucket_valid[bucket] <= 1'b1;
-        end
-        else if (walk_step && walk_in_window && (6'(bucket) == walk_bucket)) begin
-          bucket_valid[bucket] <= 1'b1;
-        end
-      end
+      bucket_valid <= bucket_valid_next;
     end
   end
 
@@ -539,24 +553,31 @@ module evq_wheel_bank
     end
   end
 
+  logic [127:0] free_map_next;
+
+  always_comb begin
+    free_map_next = free_map;
+    for (int record = 0; record < RECORDS; record++) begin
+      if ((filled[0] && (slot_record[0] == 7'(record))) || (filled[1] && (slot_record[1] == 7'(record)))) begin
+        free_map_next[record] = 1'b0;
+      end
+      if (dequeue_step && (dequeue_record == 7'(record))) begin
+        free_map_next[record] = 1'b1;
+      end
+      for (int side = 0; side < 2; side++) begin
+        if (side_valid[side] && side_give_back[side] && (side_record[side] == 7'(record))) begin
+          free_map_next[record] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       free_map <= '1;
     end
     else begin
-      for (int record = 0; record < RECORDS; record++) begin
-        if ((filled[0] && (slot_record[0] == 7'(record))) || (filled[1] && (slot_record[1] == 7'(record)))) begin
-          free_map[record] <= 1'b0;
-        end
-        if (dequeue_step && (dequeue_record == 7'(record))) begin
-          free_map[record] <= 1'b1;
-        end
-        for (int side = 0; side < 2; side++) begin
-          if (side_valid[side] && side_give_back[side] && (side_record[side] == 7'(record))) begin
-            free_map[record] <= 1'b1;
-          end
-        end
-      end
+      free_map <= free_map_next;
     end
   end
 
@@ -581,11 +602,14 @@ module evq_wheel_bank
   // valid slot, so the unmasked map serves here
   assign record_pending = (|slot_valid) || (|free_map) || (|bank_deciding) || (|side_valid) || holds_due;
   // both pending banks can be granted in one cycle, so the high one waits for a second credit
-  assign bank_ready[0] = (credit >= 4'd1) && (offer_valid[0] || !record_pending);
-  assign bank_ready[1] = (credit >= 4'd2) && (offer_valid[1] || !record_pending);
+  logic [1:0] ready_rule;
+
+  assign ready_rule[0] = (credit >= 4'd1) && (offer_valid[0] || !record_pending);
+  assign ready_rule[1] = (credit >= 4'd2) && (offer_valid[1] || !record_pending);
 
   // insert queue credits
   logic [1:0] unused_credit;
+  logic [3:0] credit_base;
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
@@ -593,13 +617,107 @@ module evq_wheel_bank
     end
   end
 
+  assign credit_base = credit + 4'(queue_pop) + 4'(unused_credit[0]) + 4'(unused_credit[1]);
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       credit <= 4'(INSERT_DEPTH);
     end
     else begin
-      credit <= credit - 4'(bank_grant[0]) - 4'(bank_grant[1]) + 4'(queue_pop) + 4'(unused_credit[0])
-                + 4'(unused_credit[1]);
+      credit <= credit_base - 4'(bank_grant[0]) - 4'(bank_grant[1]);
+    end
+  end
+
+  // registered readiness. The grant rule reads bank_ready across the die, so the rule above is decided a cycle
+  // ahead from the next state, once for each grant pattern that this edge can bring (bit 0 the low pending bank,
+  // bit 1 the high one), and the pattern granted picks the result. Banks deciding in the next cycle are the
+  // pattern, and results come back in the next cycle from the banks deciding now. A lone offer goes high only
+  // while low has no request, which is known in the cycle itself, so the high side keeps both forms
+  logic due_valid_next;
+  logic holds_due_next;
+  logic free_next_any;
+  logic [3:0][1:0] pattern_taken;
+  logic [3:0][1:0] pattern_fill;
+  logic [3:0][1:0] pattern_slots;
+  logic [3:0][3:0] pattern_credit;
+  logic [3:0] pattern_pending;
+  logic [3:0] ready_low_next;
+  logic [3:0] ready_high_both_next;
+  logic [3:0] ready_high_one_next;
+
+  assign due_valid_next = bucket_valid_next[granted_time[5:0]];
+  assign holds_due_next = due_valid_next || dequeue_issue || walk_needed_next || walk_active_next;
+  assign free_next_any = |free_map_next;
+
+  always_comb begin
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      pattern_taken[pattern] = '0;
+      for (int side = 0; side < 2; side++) begin
+        if (pattern[side] && offer_valid[side]) begin
+          pattern_taken[pattern][offer_slot[side]] = 1'b1;
+        end
+      end
+      pattern_fill[pattern][0] = (!slot_valid[0] || pattern_taken[pattern][0]) && free_any;
+      pattern_fill[pattern][1] = (!slot_valid[1] || pattern_taken[pattern][1]) && free_any
+                                 && !(pattern_fill[pattern][0] && (free_low == free_high));
+      pattern_slots[pattern] = pattern_fill[pattern] | (slot_valid & ~pattern_taken[pattern]);
+      pattern_credit[pattern] = credit_base - 4'(pattern[0]) - 4'(pattern[1]);
+      pattern_pending[pattern] = (|pattern_slots[pattern]) || free_next_any || (pattern != 0)
+                                 || (|bank_deciding) || holds_due_next;
+      ready_low_next[pattern] = (pattern_credit[pattern] >= 4'd1)
+                                && ((|pattern_slots[pattern]) || !pattern_pending[pattern]);
+      ready_high_both_next[pattern] = (pattern_credit[pattern] >= 4'd2)
+                                      && ((&pattern_slots[pattern]) || !pattern_pending[pattern]);
+      ready_high_one_next[pattern] = (pattern_credit[pattern] >= 4'd2) && (|pattern_slots[pattern]);
+    end
+  end
+
+  logic [3:0] ready_low;
+  logic [3:0] ready_high_both;
+  logic [3:0] ready_high_one;
+  logic [1:0] grant_seen;
+
+  // reset and flush leave every record free and none offered, so the rule reads not ready in the next cycle
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      ready_low <= '0;
+      ready_high_both <= '0;
+      ready_high_one <= '0;
+    end
+    else begin
+      ready_low <= ready_low_next;
+      ready_high_both <= ready_high_both_next;
+      ready_high_one <= ready_high_one_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_seen <= '0;
+    end
+    else begin
+      grant_seen <= bank_grant;
+    end
+  end
+
+  assign bank_ready[0] = ready_low[grant_seen];
+  assign bank_ready[1] = ready_high_both[grant_seen] || (ready_high_one[grant_seen] && !low_request);
+
+  // the registered form equals the rule in every cycle once a reset has acted (simulation check; synthesis and
+  // the formal cases read the RTL without assertions)
+  logic rule_armed;
+
+  initial rule_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rule_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rule_armed && !rst) begin
+      assert (bank_ready == ready_rule);
     end
   end
 

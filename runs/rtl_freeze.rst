@@ -41,3 +41,20 @@ rate, 0.805 to 0.799. No proof was run, and the probe is not in the repository.
 
 Not done for the frozen RTL: placement and routing. The routed layout and the full sign-off run (run 4) are of
 the netlist before the change, commit 4fdb8f4's RTL.
+
+Changes after the freeze
+------------------------
+
+Registered bank readiness (evq_wheel_bank). The reason is a timing report: in run 11 (the build from an empty
+build/ at commit 411beaa) the worst setup path at SS ran from ``g_wheel[2].u_wheel.slot_valid[1]`` through the
+bank's readiness (about 260 ps of logic in the bank), 280 ps of wire and buffers across the die, the grant rule
+and the grant's fanout to ``g_lane[0].u_lane.g_slot[1].stored[40]``, and missed by 214.3 ps. The same class
+(lane slot registers and their clock-gate enables, the pending SRAMs' read addresses, the wheel's slot
+registers and credits) held 1,000 of the 3,000 worst endpoints. Each bank now decides its readiness a cycle
+ahead, for each of the four grant patterns of the edge, and the pattern granted picks the registered result
+(specification, The event wheel). The readiness is the same in every cycle, so throughput, latency and the
+protocol models are unchanged; an assertion in the bank checks the equality in every bench run.
+
+Checks after the change: ``signoff run signoff/evq.toml --only design,bench`` passed (12 runs, arcs per lane
+cycle 0.805, event latency 9 cycles); the bad case ready_rule_bad failed two runs on the assertion.
+
