@@ -1,5 +1,8 @@
 # clock balancing after the tree is built: the tree builder clocks the gates and the SRAM buffers as early
-# macro sinks, so each is moved onto the register tree at the depth where its own registers line up with the rest
+# macro sinks, so each is moved onto the register tree at the depth where its own registers line up with the rest.
+# SRAMs whose names match CTS_MACRO_LEAD_PATTERN are aimed CTS_MACRO_LEAD_PS ahead of the registers: the pending
+# state SRAMs' read data starts the lanes' decision paths, while their inputs come from registers a cycle ahead
+# and need 50 ps of hold, which an earlier clock also helps
 
 proc rise_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
@@ -144,17 +147,27 @@ proc balance_clock_tree {block radius {wire_ps_per_um 0.35} {feeder_ps 15.0}} {
     } else {
       continue
     }
-    set below [mean_arrival [sinks_below $output]]
+    set sinks [sinks_below $output]
+    set below [mean_arrival $sinks]
     if {$below eq ""} {
       continue
     }
-    lappend movers [list $inst $input [expr {$below - [rise_arrival [iterm_pin $input]]}]]
+    set lead 0.0
+    if {[string match clkbuf_macro_* [$inst getName]]} {
+      foreach iterm $sinks {
+        if {[string match $::env(CTS_MACRO_LEAD_PATTERN) [[$iterm getInst] getName]]} {
+          set lead [expr {1e-12 * $::env(CTS_MACRO_LEAD_PS)}]
+        }
+      }
+    }
+    lappend movers [list $inst $input [expr {$below - [rise_arrival [iterm_pin $input]]}] $lead]
   }
 
   set moved 0
   set feeders 0
   foreach mover $movers {
-    lassign $mover inst input depth
+    lassign $mover inst input depth lead
+    set aim [expr {$target - $lead}]
     lassign [$input getAvgXY] ok x y
     # only taps within the radius, so that no leaf hangs on a long wire; the nearest tap where none is
     set best ""
@@ -172,7 +185,7 @@ proc balance_clock_tree {block radius {wire_ps_per_um 0.35} {feeder_ps 15.0}} {
       if {$distance > $radius} {
         continue
       }
-      set error [expr {abs($arrival + $wire_ps_per_um * 1e-12 * $distance + $depth - $target)}]
+      set error [expr {abs($arrival + $wire_ps_per_um * 1e-12 * $distance + $depth - $aim)}]
       dict set errors $net $error
       if {$best eq "" || $error < $best_error} {
         set best $net
@@ -200,7 +213,7 @@ proc balance_clock_tree {block radius {wire_ps_per_um 0.35} {feeder_ps 15.0}} {
       if {$distance > $nearest_distance + $radius} {
         continue
       }
-      set error [expr {abs($arrival + 1e-12 * ($feeder_ps + $wire_ps_per_um * $distance) + $depth - $target)}]
+      set error [expr {abs($arrival + 1e-12 * ($feeder_ps + $wire_ps_per_um * $distance) + $depth - $aim)}]
       if {$best eq "" || $error < $best_error} {
         set best $net
         set best_error $error
@@ -224,6 +237,6 @@ proc balance_clock_tree {block radius {wire_ps_per_um 0.35} {feeder_ps 15.0}} {
     incr moved
   }
   set removed [remove_idle_buffers $block]
-  puts [format "cts: balanced %d of %d gates and SRAM buffers to %.1f ps, %d through feeders, %d idle tree buffers removed" \
-    $moved [llength $movers] [expr {$target * 1e12}] $feeders $removed]
+  puts [format "cts: balanced %d of %d gates and SRAM buffers to %.1f ps (SRAMs matching %s %.1f ps ahead), %d through feeders, %d idle tree buffers removed" \
+    $moved [llength $movers] [expr {$target * 1e12}] $::env(CTS_MACRO_LEAD_PATTERN) $::env(CTS_MACRO_LEAD_PS) $feeders $removed]
 }

@@ -17,6 +17,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+puts "cts: flop_vt_swaps [swap_flop_vt]"
 repair_timing -setup -setup_margin 0 -repair_tns $::env(CTS_REPAIR_TNS) -max_iterations $::env(CTS_REPAIR_ITERATIONS) -max_utilization $::env(MAX_UTILIZATION)
 
 # hold with scan_en free, so that the shift paths from each QN to the next SI are repaired as well

@@ -13,7 +13,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# setup at SS and hold at FF, in mode func
+# setup at SS and hold at FF, in mode func, with the flops of the failing paths on the fast threshold voltage
+puts "place: flop_vt_swaps [swap_flop_vt]"
 repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS) -max_utilization $::env(MAX_UTILIZATION)
 if {$::env(REPAIR_HOLD)} {
   repair_timing -hold -hold_margin 10 -max_utilization $::env(MAX_UTILIZATION)

@@ -42,6 +42,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+puts "route: flop_vt_swaps [swap_flop_vt]"
 repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS) -max_iterations $::env(GRT_REPAIR_ITERATIONS) -max_utilization $::env(MAX_UTILIZATION)
 
 # hold with scan_en free, for the shift paths. Both modes hold scan_en constant, so its own hold checks at the

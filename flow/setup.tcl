@@ -245,6 +245,40 @@ proc check_supplies {{grid 1}} {
 }
 
 # instance counts by threshold voltage, taps and fill left out
+# scan flops on the slow-corner critical paths take the fast threshold voltage. The flavours share one layout, so
+# the swap moves no pin and needs no new route. A flop qualifies when the worst setup slack at its D or QN pin is
+# below FLOP_VT_LIMIT ps; none turns the swap off
+proc swap_flop_vt {} {
+  set limit $::env(FLOP_VT_LIMIT)
+  if {$limit eq "none"} {
+    return 0
+  }
+  set swaps {}
+  foreach cell [get_cells -hierarchical *] {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(SDFHx[0-9])_ASAP7_75t_R$} $master -> base]} {
+      continue
+    }
+    set worst ""
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] ni {D QN}} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    if {$worst ne "" && $worst < $limit} {
+      lappend swaps $cell ${base}_ASAP7_75t_SL
+    }
+  }
+  foreach {cell target} $swaps {
+    replace_cell $cell $target
+  }
+  return [expr {[llength $swaps] / 2}]
+}
+
 proc vt_counts {} {
   set counts [dict create R 0 L 0 SL 0 other 0]
   foreach inst [[ord::get_db_block] getInsts] {
