@@ -631,46 +631,88 @@ module evq_wheel_bank
   // registered readiness. The grant rule reads bank_ready across the die, so the rule above is decided a cycle
   // ahead from the next state, once for each grant pattern that this edge can bring (bit 0 the low pending bank,
   // bit 1 the high one), and the pattern granted picks the result. Banks deciding in the next cycle are the
-  // pattern, and results come back in the next cycle from the banks deciding now. A lone offer goes high only
-  // while low has no request, which is known in the cycle itself, so the high side keeps both forms
+  // pattern, and results come back in the next cycle from the banks deciding now. The low request of this cycle
+  // picks between two forms computed for either value, since it comes from the lanes late. A lone offer goes
+  // high only while low has no request, which is known in the cycle itself, so the high side keeps both forms
   logic due_valid_next;
   logic holds_due_next;
+  logic [127:0] free_kept;
   logic free_next_any;
-  logic [3:0][1:0] pattern_taken;
-  logic [3:0][1:0] pattern_fill;
-  logic [3:0][1:0] pattern_slots;
+  logic [1:0][1:0] offer_view;
+  logic [1:0][3:0][1:0] pattern_taken;
+  logic [1:0][3:0][1:0] pattern_fill;
+  logic [1:0][3:0][1:0] pattern_slots;
   logic [3:0][3:0] pattern_credit;
-  logic [3:0] pattern_pending;
+  logic [1:0][3:0] pattern_pending;
+  logic [1:0][3:0] ready_low_view;
+  logic [1:0][3:0] ready_high_both_view;
+  logic [1:0][3:0] ready_high_one_view;
   logic [3:0] ready_low_next;
   logic [3:0] ready_high_both_next;
   logic [3:0] ready_high_one_next;
 
-  assign due_valid_next = bucket_valid_next[granted_time[5:0]];
+  // the late inputs (SRAM read data, lane results, the low request) enter last
+  always_comb begin
+    due_valid_next = bucket_valid[granted_time[5:0]];
+    if (walk_step && walk_in_window && (walk_bucket == granted_time[5:0])) begin
+      due_valid_next = 1'b1;
+    end
+    if (insert_write && head.in_window && (head.event_time[5:0] == granted_time[5:0])) begin
+      due_valid_next = 1'b1;
+    end
+    if (dequeue_step && (now_bucket == granted_time[5:0])) begin
+      due_valid_next = read_record.has_next;
+    end
+  end
+
+  always_comb begin
+    for (int record = 0; record < RECORDS; record++) begin
+      free_kept[record] = free_map[record]
+                          && !(filled[0] && (slot_record[0] == 7'(record)))
+                          && !(filled[1] && (slot_record[1] == 7'(record)));
+    end
+  end
+
   assign holds_due_next = due_valid_next || dequeue_issue || walk_needed_next || walk_active_next;
-  assign free_next_any = |free_map_next;
+  assign free_next_any = (|free_kept) || dequeue_step || (side_valid[0] && side_give_back[0])
+                         || (side_valid[1] && side_give_back[1]);
 
   always_comb begin
     for (int pattern = 0; pattern < 4; pattern++) begin
-      pattern_taken[pattern] = '0;
-      for (int side = 0; side < 2; side++) begin
-        if (pattern[side] && offer_valid[side]) begin
-          pattern_taken[pattern][offer_slot[side]] = 1'b1;
-        end
-      end
-      pattern_fill[pattern][0] = (!slot_valid[0] || pattern_taken[pattern][0]) && free_any;
-      pattern_fill[pattern][1] = (!slot_valid[1] || pattern_taken[pattern][1]) && free_any
-                                 && !(pattern_fill[pattern][0] && (free_low == free_high));
-      pattern_slots[pattern] = pattern_fill[pattern] | (slot_valid & ~pattern_taken[pattern]);
       pattern_credit[pattern] = credit_base - 4'(pattern[0]) - 4'(pattern[1]);
-      pattern_pending[pattern] = (|pattern_slots[pattern]) || free_next_any || (pattern != 0)
-                                 || (|bank_deciding) || holds_due_next;
-      ready_low_next[pattern] = (pattern_credit[pattern] >= 4'd1)
-                                && ((|pattern_slots[pattern]) || !pattern_pending[pattern]);
-      ready_high_both_next[pattern] = (pattern_credit[pattern] >= 4'd2)
-                                      && ((&pattern_slots[pattern]) || !pattern_pending[pattern]);
-      ready_high_one_next[pattern] = (pattern_credit[pattern] >= 4'd2) && (|pattern_slots[pattern]);
+    end
+    for (int request = 0; request < 2; request++) begin
+      offer_view[request][0] = |slot_valid;
+      offer_view[request][1] = (&slot_valid) || ((|slot_valid) && (request == 0));
+      for (int pattern = 0; pattern < 4; pattern++) begin
+        pattern_taken[request][pattern] = '0;
+        for (int side = 0; side < 2; side++) begin
+          if (pattern[side] && offer_view[request][side]) begin
+            pattern_taken[request][pattern][offer_slot[side]] = 1'b1;
+          end
+        end
+        pattern_fill[request][pattern][0] = (!slot_valid[0] || pattern_taken[request][pattern][0]) && free_any;
+        pattern_fill[request][pattern][1] = (!slot_valid[1] || pattern_taken[request][pattern][1]) && free_any
+                                            && !(pattern_fill[request][pattern][0] && (free_low == free_high));
+        pattern_slots[request][pattern] = pattern_fill[request][pattern]
+                                          | (slot_valid & ~pattern_taken[request][pattern]);
+        pattern_pending[request][pattern] = (|pattern_slots[request][pattern]) || free_next_any || (pattern != 0)
+                                            || (|bank_deciding) || holds_due_next;
+        ready_low_view[request][pattern] = (pattern_credit[pattern] >= 4'd1)
+                                           && ((|pattern_slots[request][pattern])
+                                               || !pattern_pending[request][pattern]);
+        ready_high_both_view[request][pattern] = (pattern_credit[pattern] >= 4'd2)
+                                                 && ((&pattern_slots[request][pattern])
+                                                     || !pattern_pending[request][pattern]);
+        ready_high_one_view[request][pattern] = (pattern_credit[pattern] >= 4'd2)
+                                                && (|pattern_slots[request][pattern]);
+      end
     end
   end
+
+  assign ready_low_next = low_request ? ready_low_view[1] : ready_low_view[0];
+  assign ready_high_both_next = low_request ? ready_high_both_view[1] : ready_high_both_view[0];
+  assign ready_high_one_next = low_request ? ready_high_one_view[1] : ready_high_one_view[0];
 
   logic [3:0] ready_low;
   logic [3:0] ready_high_both;
