@@ -10,8 +10,8 @@ router's markers. Instances count standard cells and macros without taps and fil
 4fdb8f4 with the flow of commit e329871; its rows are stages of one run. Run 7 is run 6's routed database
 through one ECO round, run 8 is run 7's through a second, and runs 9 and 10 are run 8's through a third, with
 two settings of its hold repair. Run 11 is ``make signoff`` from an empty build/ in a clean clone (commit
-411beaa, after a first attempt at 7e2b304 stopped in the repair stage); it had reached the views, ahead of
-sign-off, when this table was written. Its route row and its ECO row are the flow's own extraction of the
+411beaa, after a first attempt at 7e2b304 stopped in the repair stage), whose sign-off ran in a later session
+from the same build/. Its route row and its ECO row are the flow's own extraction of the
 routed database after detailed routing and after the first round. Run 7's ECO row is the repair's own view, in which the changed nets had no
 wire, and run 8's is its repair's view on placement estimates for the changed nets. Runs 9 and 10 made no setup
 repair in the third round, so their ECO rows give only hold. Records of the runs are in the files named in the
@@ -55,4 +55,5 @@ Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC
 11     411beaa   ECO (own)         -282.5    -354,751     -22.3    0         0      115,053    n/a             closure
 11     411beaa   ECO2 (own view)   -182.5    -214,335     +5.1     0         n/a    n/a        n/a             closure
 11     411beaa   final (own)       -214.3    -266,598     -4.9     0         0      115,457    n/a             closure
+11     411beaa   sign-off          -214.3    -266,600     -4.9     0         0      115,457    15,014          closure
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================

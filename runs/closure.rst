@@ -485,8 +485,27 @@ resized), hold repair put in 220 buffers for +5.1 ps, and detailed routing went 
     final: slvt_pct 12.20
 
 Against run 8 (the same recipe, whose first round was made with an earlier eco.tcl), setup is 57.1 ps worse
-and hold 13.3 ps better; the clock report gives 103.3 ps of register skew at SS (run 8: 104.3 ps). The build
-was writing the views when this record was written, 7 hours into the session, so its sign-off was not run.
+and hold 13.3 ps better; the clock report gives 103.3 ps of register skew at SS (run 8: 104.3 ps).
+
+The build had reached the views when the session that started it ended. ``make signoff`` in the same clone,
+with build/ kept, then reused every stage by its key, built the remaining views and ran sign-off and the own
+checks (48 minutes, 8 threads)::
+
+    OPEN  slack        33 of 36 items passed
+        fail setup/func/SS: -0.21434 ns, g_wheel[2].u_wheel.slot_valid[1]/QN to
+             g_lane[0].u_lane.g_slot[1].stored[40]/D; 4090 of 25354 endpoints miss, by 266.6 ns in all
+        fail hold/func/FF: -0.004915 ns, g_wheel[2].u_wheel.g_queue[6].stored[48]/QN to
+             g_lane[0].u_lane.result_time[21]/SI; 11 of 25353 endpoints miss
+    OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 28 pins over; worst _110608_/A2 0.5489 ns (at most 0.32)
+    FAIL  record       16 of 17 items passed
+        fail setup_slack_ns: -0.21434, recorded as -0.15718 (within 0.0235)
+    SIGNOFF FAIL evq (not signed off): 25 passed; failed: record; open: slack, electrical
+
+Setup and hold equal the flow's final figures. The 25 other groups pass, DRC, LVS, routing, clocks, IR and
+the functional groups among them, and the own checks pass on the database and its abstract. The record group
+compares with runs/signoff.csv, which holds run 8's figures, so it fails on any other layout. This is the
+first ``make signoff`` that ran every stage from an empty build/ through sign-off, in two sessions.
 
 Patch route
 -----------
