@@ -379,7 +379,7 @@ Run                             Cases
 ==============================  ==================================================================================
 test=workload,seed=1            bursts of the reference workload, figure ``arcs_per_lane_cycle``
 test=latency,seed=2             lone net changes through a one-unit arc (figure ``event_latency_cycles``) and
-                                through a zero-delay arc
+                                through a zero-delay arc, low_bank_burst
 test=configuration,seed=3       delay select by time base, net init against arcs, table loads between net changes,
                                 configuration against net changes on the other stream, a delay load against a
                                 lookup of the same arc
@@ -409,6 +409,15 @@ and twelve zero-delay arcs to the other banks follow it. The third, sixth and ni
 held arc and fill its lane, so exactly these three must be missing from the egress while the hold lasts. Three
 trials put the held arc on each lane.
 
+low_bank_burst checks that a pending bank is granted in every cycle of a burst, whichever of its wheel bank's
+two pending banks were granted in the cycle before. An arc to pending bank 4 is followed on the same stream by
+a net change of 31 arcs, the first 12 alternating between banks 4 and 0 and the rest to bank 0. Every arc
+repeats its net's value, so each decision is dropped and returns its credit and its offer two edges after the
+grant, and no more than four of the eight credits are in use. The burst, from the first handshake to the rise
+of ``ts_req``, may take at most a lone arc's time to bank 0 plus the 25 arcs to bank 0 (8 + 25 = 33 cycles),
+which the design meets exactly. A readiness that stays low for a cycle after a grant of bank 0, of bank 4 or of
+both takes 51, 36 or 36 cycles.
+
 time_wrap takes G to 2^32 - 32 under a time limit of 2^32 - 1 and then schedules an event 40 units later on
 wheel bank 3. The event time wraps to 8, which is not later than G, so ``ts_req`` must stay low for the 300
 cycles that the case watches. The slice then keeps ingress held until a reset, which ends the case. The case
@@ -418,9 +427,13 @@ well, and the limit alone then holds ``ts_req`` low.
 Surviving mutants
 ^^^^^^^^^^^^^^^^^
 
-Mutants of the sign-off draw that no bench run catches are answered by a bench case or by an equivalence proof
-of the mutated RTL against the original (``make formal-mutant-NAME``, with NAME the folder under
-formal/mutants). A proof starts from all registers at zero, with ``scan_en`` low and the unit's inputs changing
+The draw follows the RTL's text, so the registered readiness in the wheel bank renumbered it. Mutants 96 (lane
+rotation) and 109 (bank 3 left out of the ``ts_req`` check) of the earlier draw are no longer drawn, and their
+cases, lane_rotation and time_wrap, stay in the bench. The first draw after the readiness change held a survivor
+in that logic (the offer term of the low side's readiness stuck at 0, which delays grants by a cycle), and
+low_bank_burst was written for it. Mutants of the sign-off draw that no bench run catches are answered by a bench
+case or by an equivalence proof of the mutated RTL against the original (``make formal-mutant-NAME``, with NAME
+the folder under formal/mutants). A proof starts from all registers at zero, with ``scan_en`` low and the unit's inputs changing
 only at the rising edge, and cuts the SRAM arrays so that both sides read the same free word.
 
 ======  ====================================  ======================================================================
@@ -447,11 +460,8 @@ Mutant  Change                                Answer
                                               original bank proves that the event never happens.
 91      sign test of the lane age compare     proved (m91_lane_compare)
         stuck at 0
-96      lane rotation of the expander         caught by lane_rotation in test=backpressure,seed=6
-103     nonzero test of the lane age          proved (m103_arc_compare)
-        compare stuck at 1
-109     bank 3 left out of the ``ts_req``     caught by time_wrap, where the mutant raises ``ts_req`` with the
-        check                                 wrapped time 8
+102     nonzero test of the lane age          proved (m103_arc_compare, named after its number in the draw before
+        compare stuck at 1                    the registered readiness)
 ======  ====================================  ======================================================================
 
 Resets

@@ -1123,7 +1123,62 @@ module evq_tb;
     $display("FIGURE event_latency_cycles %0d", worst);
     if (worst > 10)
       fail($sformatf("event latency %0d cycles, at most 10", worst));
+    low_bank_burst();
     closed_loop(4);
+  endtask
+
+  // An arc to pending bank 4, then a net change of 31 arcs to banks 0 and 4 one beat behind it on the same stream.
+  // Every arc repeats its net's value, so each decision is dropped and hands its credit and offer back two edges
+  // after the grant, and wheel bank 0 never runs short of either. Bank 0 then decides an arc in every cycle from
+  // the one after the lead arc's grant to its last arc: first behind a grant of bank 4 alone, then behind grants
+  // of both banks while the arcs alternate, then behind grants of bank 0 alone.
+  task automatic low_bank_burst();
+    int lone = RESERVED_NET + 16;
+    int lead = RESERVED_NET + 17;
+    int source = RESERVED_NET + 18;
+    int arc = RESERVED_ARC + 32;
+    int lows = 0;
+    int reference;
+    settle();
+    chain(0, lone, arc, 1024, 0, 1, 1, 0);
+    chain(0, lead, arc + 1, 1028, 0, 1, 1, 0);
+    send_net_init(0, 1024, 0);
+    send_net_init(0, 1028, 0);
+    set_fanout(0, source, 31, arc + 8);
+    for (int i = 0; i < 31; i++) begin
+      bit high = i < 12 && i % 2 == 0;
+      int target = 1032 + 8 * i + (high ? 4 : 0);
+      set_arc(0, arc + 8 + i, target, 0, 1, 1, 0);
+      send_net_init(0, target, 0);
+      lows += int'(!high);
+    end
+    wait_quiet();
+
+    // lone arc to bank 0
+    probe_net = lone;
+    latency_record = -1;
+    send_net_change(0, lone, 0, model.granted);
+    release_step();
+    wait_request();
+    reference = latency_record;
+    grant_now(model.granted + 1);
+    wait_reply_phase();
+
+    // lead arc and burst
+    probe_net = lead;
+    latency_record = -1;
+    send_net_change(0, lead, 0, model.granted);
+    send_net_change(0, source, 0, model.granted);
+    release_step();
+    wait_request();
+    probe_net = -1;
+    $display("low bank burst: %0d cycles for %0d arcs to bank 0, lone arc %0d", latency_record, lows, reference);
+
+    // Bank 0 takes one grant a cycle and its first arc comes a beat behind the lead, so its last decision lands
+    // lows cycles after a lone arc's. Grants of two cycles hold credits, at most four of the eight.
+    if (latency_record > reference + lows)
+      fail($sformatf("low bank burst took %0d cycles, at most %0d: bank 0 missed a cycle between its grants",
+                     latency_record, reference + lows));
   endtask
 
   // reference workload
