@@ -56,4 +56,10 @@ Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC
 11     411beaa   ECO2 (own view)   -182.5    -214,335     +5.1     0         n/a    n/a        n/a             closure
 11     411beaa   final (own)       -214.3    -266,598     -4.9     0         0      115,457    n/a             closure
 11     411beaa   sign-off          -214.3    -266,600     -4.9     0         0      115,457    15,014          closure
+12     5c842f2   placement         -56.3     -292         +10.0    n/a       n/a    107,141    14,239          closure
+12     5c842f2   clock tree        -77.1     -28,484      -10.6    n/a       n/a    119,047    n/a             closure
+12     5c842f2   global route      -160.8    -111,104     -96.2    0         n/a    119,047    n/a             closure
+12     5c842f2   repair            -226.5    -147,784     -33.3    0         n/a    123,680    n/a             closure
+12     5c842f2   final (own)       -192.1    -87,031      -31.3    0         0      123,680    n/a             closure
+12     5c842f2   sign-off          -192.1    -87,040      -31.3    0         0      123,680    15,591          closure
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================

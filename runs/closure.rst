@@ -558,3 +558,51 @@ paths far better (-5.9 ps against -22.3 ps, from +5.1 ps in the repair's view), 
 same. The patch route is not usable until its stuck markers are understood; the next step is to remove also
 the wires of the kept nets that the markers name and route again, or to remove the kept nets' wires within
 the new and moved cells' boxes before routing. The patch round's second round was stopped.
+
+Registered readiness, fast flops and early pending SRAMs (run 12)
+-----------------------------------------------------------------
+
+Run 12 is commit 5c842f2 from an empty build/ through detailed routing (8 threads), then ``make signoff
+FINAL_FROM=10_route``, so it has no ECO round. Its changes against run 11: the wheel banks' readiness comes from
+registers (rtl_freeze, "Changes after the freeze"), scan flops whose setup slack is below 0 ps take the SLVT
+flavour before each setup repair, and the tree's balancing aims the pending SRAMs 60 ps ahead of the registers.
+The same swap tried on run 11's routed database gave -152.4 ps for -214.3 ps of setup and -101.0 ns for -266.6 ns
+of TNS, with 4,158 flops swapped and hold at -20.5 ps.
+
+======================  ==================  ==================
+Stage                   Run 11 WNS / TNS     Run 12 WNS / TNS
+======================  ==================  ==================
+placement               -137.8 / -94,256    -56.3 / -292
+clock tree              -192.7 / -263,638   -77.1 / -28,484
+global route            -272.8 / -303,118   -160.8 / -111,104
+repair                  -345.1 / -467,018   -226.5 / -147,784
+routed, sign-off        -260.2 / -335,170   -192.1 / -87,040
+======================  ==================  ==================
+
+The first attempt of run 12 moved the worst path onto the readiness registers' D pins (-244.2 ps at
+placement): the lanes' low request crossed to the bank and then ran through all of the next-state logic. The
+next state is now computed for both values of the request, which picks at the end (commit 5c842f2). The grant
+class then left the worst endpoints. At global route the worst path is the lanes' decision:
+g_lane[1].u_lane.result_write to g_lane[1].u_lane.result_give_back, -160.8 ps. It is launched through the
+result-gate copy u_cell_17, whose clock arrives 83 ps after its tap clkbuf_leaf_51_clk_regs, 148 ps after the
+capturing register's clock. The worst hold path at FF (-31.3 ps, g_wheel[1].u_wheel.g_queue[4].stored[29]/QN to
+g_queue[1].stored[28]/SI) is the same tap's skew the other way, with a gate copy 82 ps behind that tap.
+
+Sign-off of the routed database (``make signoff FINAL_FROM=10_route``) ended in SIGNOFF FAIL, with 24 groups
+passing (DRC, LVS, routing, IR, power and every functional group among them) and the own checks passing::
+
+    fail setup/func/SS: -0.19214 ns, g_wheel[2].u_wheel.result_lane[2]/QN to
+         g_wheel[2].u_wheel.g_queue[6].stored[28]/D; 1992 of 25552 endpoints miss, by 87.04 ns in all
+    fail hold/func/FF: -0.031315 ns; 5 of 25551 endpoints miss (TT: -2.1 ps on 1)
+    fail slew/func/SS: 170 pins over; worst _172143_/A 0.8863 ns (at most 0.32)
+    fail port_buffers: 34 ports meet logic with no buffer or pad between
+    fail port_skew/func/SS/clk: 0.085307 ns (at most 0.0588); 46 of 440 port registers over
+    fail slew/func/TT (clock): 86.909 ps (at most 60), u_crossbar.scrub_data[68]/CLK; 11 of 11325 pins over
+    fail goals: die_area_um2 45417 (at most 45400)
+
+The port buffers, the slew repair on routed parasitics and the clock fixes are work of the ECO round, which
+this run did not reach. Register skew is 201.9 ps at SS (scripts/clock_report.tcl), against 103.3 ps in run 11.
+The die grew past its 45,400 um2 goal because the floorplan sizes the core at 52% of the synthesized netlist,
+which the readiness logic grew from 91,451 to 93,106 cells. Against run 8, the release layout, WNS is 34.9 ps
+worse and TNS 12.9 ns better. Left for the next run: the ECO rounds on this database, the die size at the
+floorplan, and the tree's tap loading behind the 80 ps gate copies.
