@@ -276,8 +276,11 @@ put the SRAM clock pins on a macro tree of their own, clocked ahead of the regis
 net while the tree is built. Each SRAM then gets a leaf buffer of its own beside its clock pins. A balancing
 pass moves every gate and every SRAM leaf buffer to the tap within 30 um where its own registers arrive nearest
 the mean arrival of the ungated registers, and leaves it where it is unless the new tap is better by more than
-5 ps. The north tier's SRAM clock pins lie farther than that from any tap, so their leaf buffers are fed by a
-feeder buffer beside the chosen tap, which keeps the long wire off that tap's registers. The constraints are read
+5 ps. A tap takes at most 20 loads: with no limit the tree builder's middle nets took most gates of a region (66
+loads on one), and their far loads arrived 55 ps after the driver. Where the matching taps are full, the best
+one's driver is copied beside the gate, fed from the same parent net. A gate that every near tap clocks more
+than 10 ps too early, and the north tier's SRAM leaf buffers, which lie farther than 30 um from any tap, are fed
+by a feeder buffer beside the best tap within reach, which keeps the long wire off that tap's registers. The constraints are read
 again once the tree is built, so that the port budgets count from that mean arrival.
 
 The chains are stitched after placement. The flops are divided into 16 vertical strips of equal count, west to
@@ -296,7 +299,8 @@ The macros are 10 x 702.2 um2 (fakeram_256x64, 16.72 x 42.0 um) and 12 x 280.9 u
 8.36 x 33.6 um), 10,393 um2 in all. Utilization counts standard-cell and macro area over the core area. The die is
 the outline that chip integration sees, so the die is the 1.6:1 rectangle, with a margin of 2.16 um to the core
 on every side and the core at 52% utilization of the frozen netlist: the die is 269.136 x 168.210 um (45,271 um2)
-and the core 264.816 x 163.890 um, at 52.10%. The long south edge carries every
+and the core 264.816 x 163.890 um, at 52.10%. The floorplan keeps this outline (DIE_OUTLINE) after the freeze:
+the registered readiness grew the netlist, and at 52.32% of it the core would have given a die of 45,417 um2. The long south edge carries every
 signal pin on M5, in the cluster's pin order: ing0, ing1, clk, rst_n and scan, ts, egr0 to egr3, west to east.
 
 The macros sit in two tiers along the north edge, away from the pins, with the logic in the band between them

@@ -111,9 +111,14 @@ proc remove_idle_buffers {block} {
   return $removed
 }
 
-# moves each gate and SRAM leaf buffer: the tap whose arrival plus the wire to it best matches its target
+# moves each gate and SRAM leaf buffer: the tap whose arrival plus the wire to it best matches its target. A
+# tap takes at most CTS_TAP_LOADS loads: the tree builder's middle nets are the taps that match most gates, and
+# with every gate of a region on one of them (66 loads in one build) its far loads arrived 55 ps after its
+# driver. Where the taps that match are full, the best one's driver is copied beside the mover, fed from the same
+# parent net, and the copy becomes a tap of its own at the same depth for the movers around it.
 proc balance_clock_tree {block radius {wire_ps_per_um 0.35} {feeder_ps 15.0}} {
   set dbu [$block getDbUnitsPerMicron]
+  set capacity $::env(CTS_TAP_LOADS)
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set tree [register_tree $block]
@@ -122,10 +127,12 @@ proc balance_clock_tree {block radius {wire_ps_per_um 0.35} {feeder_ps 15.0}} {
   }]]
   set target [mean_arrival $register_sinks]
 
-  # taps: every register-tree net with its arrival at the driver output; the SRAM leaf nets are no taps, or a
-  # leaf buffer could be hung on its own output
+  # taps: every register-tree net with its arrival at the driver output and its count of loads; the SRAM leaf
+  # nets are no taps, or a leaf buffer could be hung on its own output
   set taps {}
+  set loads [dict create]
   foreach net $tree {
+    dict set loads $net [expr {[llength [$net getITerms]] - 1}]
     set driver [driver_of $net]
     if {$driver eq "" || [$net getName] eq "clk" || [string match clkbuf_macro_* [[$driver getInst] getName]]} {
       continue
@@ -165,16 +172,24 @@ proc balance_clock_tree {block radius {wire_ps_per_um 0.35} {feeder_ps 15.0}} {
 
   set moved 0
   set feeders 0
+  set copies 0
+  set used {}
   foreach mover $movers {
     lassign $mover inst input depth lead
     set aim [expr {$target - $lead}]
     lassign [$input getAvgXY] ok x y
-    # only taps within the radius, so that no leaf hangs on a long wire; the nearest tap where none is
+    set current [$input getNet]
+    # only taps within the radius, so that no leaf hangs on a long wire; the nearest tap where none is. The best
+    # tap with room, and the best one regardless of room
     set best ""
     set best_error 0
+    set full ""
+    set full_error 0
     set errors [dict create]
     set nearest ""
     set nearest_distance 0
+    set feed ""
+    set feed_error 0
     foreach tap $taps {
       lassign $tap net arrival tap_x tap_y
       set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
@@ -182,42 +197,103 @@ proc balance_clock_tree {block radius {wire_ps_per_um 0.35} {feeder_ps 15.0}} {
         set nearest $net
         set nearest_distance $distance
       }
+      # a feeder buffer from a tap with room within twice the radius, for a mover that every near tap clocks
+      # too early
+      if {$distance <= 2 * $radius && [dict get $loads $net] < $capacity} {
+        set error [expr {abs($arrival + 1e-12 * ($feeder_ps + $wire_ps_per_um * $distance) + $depth - $aim)}]
+        if {$feed eq "" || $error < $feed_error} {
+          set feed $net
+          set feed_error $error
+          set feed_xy [list $tap_x $tap_y]
+        }
+      }
       if {$distance > $radius} {
         continue
       }
       set error [expr {abs($arrival + $wire_ps_per_um * 1e-12 * $distance + $depth - $aim)}]
       dict set errors $net $error
+      if {$full eq "" || $error < $full_error} {
+        set full $net
+        set full_error $error
+      }
+      if {$net ne $current && [dict get $loads $net] >= $capacity} {
+        continue
+      }
       if {$best eq "" || $error < $best_error} {
         set best $net
         set best_error $error
       }
     }
-    # a mover stays where it is unless another tap is better by more than 5 ps
-    if {$best ne "" && [dict exists $errors [$input getNet]] && [dict get $errors [$input getNet]] < $best_error + 5e-12} {
+    # a mover stays where it is unless another tap is better by more than 5 ps, or its own tap is over the limit
+    set fed [expr {$feed ne "" && ($full eq "" || $feed_error + 10e-12 < $full_error)}]
+    if {!$fed && $best ne "" && [dict exists $errors $current] && [dict get $loads $current] <= $capacity \
+          && [dict get $errors $current] < $best_error + 5e-12} {
       continue
     }
-    if {$best ne ""} {
-      if {[$input getNet] ne $best} {
+    # the matching taps are full: a copy of the best one's driver beside the mover
+    if {!$fed && $full ne "" && ($best eq "" || $best_error > $full_error + 10e-12)} {
+      # fed from the full tap's parent net, or from one level higher where the earlier arrival matches better
+      set driver [[driver_of $full] getInst]
+      set parent [[$driver findITerm A] getNet]
+      set arrival [lindex [lsearch -inline -index 0 $taps $full] 1]
+      set higher [lsearch -inline -index 0 $taps $parent]
+      if {$higher ne "" && abs([lindex $higher 1] + $depth - $aim) < abs($arrival + $depth - $aim)} {
+        set arrival [lindex $higher 1]
+        set parent [[[driver_of $parent] getInst] findITerm A]
+        set parent [$parent getNet]
+      }
+      set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_tap_$copies]
+      set tap_net [odb::dbNet_create $block clknet_tap_$copies]
+      $tap_net setSigType CLOCK
+      [$copy findITerm A] connect $parent
+      [$copy findITerm Y] connect $tap_net
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      if {[dict exists $loads $parent]} {
+        dict incr loads $parent
+      }
+      dict set loads $tap_net 0
+      lappend taps [list $tap_net $arrival $x $y]
+      set best $tap_net
+      incr copies
+    }
+    if {!$fed && $best ne ""} {
+      if {$current ne $best} {
         $input disconnect
         $input connect $best
+        if {[dict exists $loads $current]} {
+          dict incr loads $current -1
+        }
+        dict incr loads $best
         incr moved
       }
+      lappend used $best
       continue
     }
 
-    # no tap within the radius (the SRAMs of the north tier): a feeder buffer beside the best tap's driver
-    # drives the long wire, so that the tap's own registers do not see it
-    foreach tap $taps {
-      lassign $tap net arrival tap_x tap_y
-      set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
-      if {$distance > $nearest_distance + $radius} {
-        continue
+    # a feeder buffer beside the chosen tap's driver drives the long wire, so that the tap's own registers do
+    # not see it: for a mover that the near taps clock too early, or with no tap within the radius (the SRAMs
+    # of the north tier), from the best tap within the radius of the nearest, one with room where one is near
+    if {$fed} {
+      set best $feed
+      set best_xy $feed_xy
+    }
+    foreach room [expr {$fed ? {} : {1 0}}] {
+      foreach tap $taps {
+        lassign $tap net arrival tap_x tap_y
+        set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
+        if {$distance > $nearest_distance + $radius || ($room && [dict get $loads $net] >= $capacity)} {
+          continue
+        }
+        set error [expr {abs($arrival + 1e-12 * ($feeder_ps + $wire_ps_per_um * $distance) + $depth - $aim)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $net
+          set best_error $error
+          set best_xy [list $tap_x $tap_y]
+        }
       }
-      set error [expr {abs($arrival + 1e-12 * ($feeder_ps + $wire_ps_per_um * $distance) + $depth - $aim)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $net
-        set best_error $error
-        set best_xy [list $tap_x $tap_y]
+      if {$best ne ""} {
+        break
       }
     }
     set buffer_master [[$input getInst] getMaster]
@@ -231,12 +307,18 @@ proc balance_clock_tree {block radius {wire_ps_per_um 0.35} {feeder_ps 15.0}} {
     [$feeder findITerm Y] connect $feed
     $input disconnect
     $input connect $feed
+    if {[dict exists $loads $current]} {
+      dict incr loads $current -1
+    }
+    dict incr loads $best
+    lappend used $best
     $feeder setLocation {*}$best_xy
     $feeder setPlacementStatus PLACED
     incr feeders
     incr moved
   }
   set removed [remove_idle_buffers $block]
-  puts [format "cts: balanced %d of %d gates and SRAM buffers to %.1f ps (SRAMs matching %s %.1f ps ahead), %d through feeders, %d idle tree buffers removed" \
-    $moved [llength $movers] [expr {$target * 1e12}] $::env(CTS_MACRO_LEAD_PATTERN) $::env(CTS_MACRO_LEAD_PS) $feeders $removed]
+  set fullest [tcl::mathfunc::max 0 {*}[lmap net [lsort -unique $used] {dict get $loads $net}]]
+  puts [format "cts: balanced %d of %d gates and SRAM buffers to %.1f ps (SRAMs matching %s %.1f ps ahead), %d through feeders, %d tap driver copies, at most %d loads on a tap that took one, %d idle tree buffers removed" \
+    $moved [llength $movers] [expr {$target * 1e12}] $::env(CTS_MACRO_LEAD_PATTERN) $::env(CTS_MACRO_LEAD_PS) $feeders $copies $fullest $removed]
 }

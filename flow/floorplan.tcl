@@ -30,18 +30,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# die outline, 1.6:1, with the core at the target utilization inside the margin
-set utilization $::env(UTILIZATION)
+# die outline: DIE_OUTLINE (width and height in um) fixes it, as the outline of the RTL freeze; without it, the
+# 1.6:1 rectangle with the core at UTILIZATION inside the margin
 set aspect 1.6
 set row_height 0.27
 set margin 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(2 * $margin * (1 + $aspect) + sqrt(pow(2 * $margin * (1 + $aspect), 2) - 4 * $aspect * (4 * $margin * $margin - $core_target))) / (2 * $aspect)}]
+if {[info exists ::env(DIE_OUTLINE)] && [string trim $::env(DIE_OUTLINE)] ne ""} {
+  lassign $::env(DIE_OUTLINE) die_width die_height
+  set core_height [expr {$die_height - 2 * $margin}]
+  set core_width [expr {$die_width - 2 * $margin}]
+  if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6
+      || abs($core_width / 0.432 - round($core_width / 0.432)) > 1e-6} {
+    error "DIE_OUTLINE $::env(DIE_OUTLINE) leaves a core of $core_width x $core_height um, not whole rows and M5 pitches"
+  }
+} else {
+  set utilization $::env(UTILIZATION)
+  set core_target [expr {($cell_area + $macro_area) / $utilization}]
+  set die_height [expr {(2 * $margin * (1 + $aspect) + sqrt(pow(2 * $margin * (1 + $aspect), 2) - 4 * $aspect * (4 * $margin * $margin - $core_target))) / (2 * $aspect)}]
 
-# whole rows in height, rounded down so that the die stays within the area, and whole M5 pitches of sites in
-# width, with the die's width nearest 1.6 times its height
-set core_height [expr {floor(($die_height - 2 * $margin) / $row_height + 1e-9) * $row_height}]
-set core_width [snap [expr {$aspect * ($core_height + 2 * $margin) - 2 * $margin}] 0.432]
+  # whole rows in height, rounded down so that the die stays within the area, and whole M5 pitches of sites in
+  # width, with the die's width nearest 1.6 times its height
+  set core_height [expr {floor(($die_height - 2 * $margin) / $row_height + 1e-9) * $row_height}]
+  set core_width [snap [expr {$aspect * ($core_height + 2 * $margin) - 2 * $margin}] 0.432]
+}
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]
