@@ -277,10 +277,10 @@ net while the tree is built. Each SRAM then gets a leaf buffer of its own beside
 pass moves every gate and every SRAM leaf buffer to the tap within 30 um where its own registers arrive nearest
 the mean arrival of the ungated registers, and leaves it where it is unless the new tap is better by more than
 5 ps. A tap takes at most 20 loads: with no limit the tree builder's middle nets took most gates of a region (66
-loads on one), and their far loads arrived 55 ps after the driver. Where the matching taps are full, the best
-one's driver is copied beside the gate, fed from the same parent net. A gate that every near tap clocks more
-than 10 ps too early, and the north tier's SRAM leaf buffers, which lie farther than 30 um from any tap, are fed
-by a feeder buffer beside the best tap within reach, which keeps the long wire off that tap's registers. The constraints are read
+loads on one), and their far loads arrived 55 ps after the driver. A gate that no near tap with room matches within
+10 ps, and the north tier's SRAM leaf buffers, which lie farther than 30 um from any tap, are fed by a feeder
+buffer beside the best tap within reach, which keeps the long wire off that tap's registers. Copies of a full
+tap's driver, fed from its parent net and placed at the gates, were tried first and arrived up to 70 ps late. The constraints are read
 again once the tree is built, so that the port budgets count from that mean arrival.
 
 The chains are stitched after placement. The flops are divided into 16 vertical strips of equal count, west to

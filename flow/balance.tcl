@@ -114,8 +114,8 @@ proc remove_idle_buffers {block} {
 # moves each gate and SRAM leaf buffer: the tap whose arrival plus the wire to it best matches its target. A
 # tap takes at most CTS_TAP_LOADS loads: the tree builder's middle nets are the taps that match most gates, and
 # with every gate of a region on one of them (66 loads in one build) its far loads arrived 55 ps after its
-# driver. Where the taps that match are full, the best one's driver is copied beside the mover, fed from the same
-# parent net, and the copy becomes a tap of its own at the same depth for the movers around it.
+# driver. Copies of a full tap's driver, fed from its parent net and placed at the gates, arrived up to 70 ps
+# late themselves, so a mover that no tap with room matches within 10 ps gets a feeder buffer instead.
 proc balance_clock_tree {block radius {wire_ps_per_um 0.35} {feeder_ps 15.0}} {
   set dbu [$block getDbUnitsPerMicron]
   set capacity $::env(CTS_TAP_LOADS)
@@ -172,7 +172,6 @@ proc balance_clock_tree {block radius {wire_ps_per_um 0.35} {feeder_ps 15.0}} {
 
   set moved 0
   set feeders 0
-  set copies 0
   set used {}
   foreach mover $movers {
     lassign $mover inst input depth lead
@@ -180,11 +179,9 @@ proc balance_clock_tree {block radius {wire_ps_per_um 0.35} {feeder_ps 15.0}} {
     lassign [$input getAvgXY] ok x y
     set current [$input getNet]
     # only taps within the radius, so that no leaf hangs on a long wire; the nearest tap where none is. The best
-    # tap with room, and the best one regardless of room
+    # tap with room (or the mover's own)
     set best ""
     set best_error 0
-    set full ""
-    set full_error 0
     set errors [dict create]
     set nearest ""
     set nearest_distance 0
@@ -212,10 +209,6 @@ proc balance_clock_tree {block radius {wire_ps_per_um 0.35} {feeder_ps 15.0}} {
       }
       set error [expr {abs($arrival + $wire_ps_per_um * 1e-12 * $distance + $depth - $aim)}]
       dict set errors $net $error
-      if {$full eq "" || $error < $full_error} {
-        set full $net
-        set full_error $error
-      }
       if {$net ne $current && [dict get $loads $net] >= $capacity} {
         continue
       }
@@ -225,37 +218,10 @@ proc balance_clock_tree {block radius {wire_ps_per_um 0.35} {feeder_ps 15.0}} {
       }
     }
     # a mover stays where it is unless another tap is better by more than 5 ps, or its own tap is over the limit
-    set fed [expr {$feed ne "" && ($full eq "" || $feed_error + 10e-12 < $full_error)}]
+    set fed [expr {$feed ne "" && ($best eq "" || $feed_error + 10e-12 < $best_error)}]
     if {!$fed && $best ne "" && [dict exists $errors $current] && [dict get $loads $current] <= $capacity \
           && [dict get $errors $current] < $best_error + 5e-12} {
       continue
-    }
-    # the matching taps are full: a copy of the best one's driver beside the mover
-    if {!$fed && $full ne "" && ($best eq "" || $best_error > $full_error + 10e-12)} {
-      # fed from the full tap's parent net, or from one level higher where the earlier arrival matches better
-      set driver [[driver_of $full] getInst]
-      set parent [[$driver findITerm A] getNet]
-      set arrival [lindex [lsearch -inline -index 0 $taps $full] 1]
-      set higher [lsearch -inline -index 0 $taps $parent]
-      if {$higher ne "" && abs([lindex $higher 1] + $depth - $aim) < abs($arrival + $depth - $aim)} {
-        set arrival [lindex $higher 1]
-        set parent [[[driver_of $parent] getInst] findITerm A]
-        set parent [$parent getNet]
-      }
-      set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_tap_$copies]
-      set tap_net [odb::dbNet_create $block clknet_tap_$copies]
-      $tap_net setSigType CLOCK
-      [$copy findITerm A] connect $parent
-      [$copy findITerm Y] connect $tap_net
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      if {[dict exists $loads $parent]} {
-        dict incr loads $parent
-      }
-      dict set loads $tap_net 0
-      lappend taps [list $tap_net $arrival $x $y]
-      set best $tap_net
-      incr copies
     }
     if {!$fed && $best ne ""} {
       if {$current ne $best} {
@@ -319,6 +285,6 @@ proc balance_clock_tree {block radius {wire_ps_per_um 0.35} {feeder_ps 15.0}} {
   }
   set removed [remove_idle_buffers $block]
   set fullest [tcl::mathfunc::max 0 {*}[lmap net [lsort -unique $used] {dict get $loads $net}]]
-  puts [format "cts: balanced %d of %d gates and SRAM buffers to %.1f ps (SRAMs matching %s %.1f ps ahead), %d through feeders, %d tap driver copies, at most %d loads on a tap that took one, %d idle tree buffers removed" \
-    $moved [llength $movers] [expr {$target * 1e12}] $::env(CTS_MACRO_LEAD_PATTERN) $::env(CTS_MACRO_LEAD_PS) $feeders $copies $fullest $removed]
+  puts [format "cts: balanced %d of %d gates and SRAM buffers to %.1f ps (SRAMs matching %s %.1f ps ahead), %d through feeders, at most %d loads on a tap that took one, %d idle tree buffers removed" \
+    $moved [llength $movers] [expr {$target * 1e12}] $::env(CTS_MACRO_LEAD_PATTERN) $::env(CTS_MACRO_LEAD_PS) $feeders $fullest $removed]
 }
