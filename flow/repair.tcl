@@ -44,15 +44,21 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 puts "route: flop_vt_swaps [swap_flop_vt]"
 repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS) -max_iterations $::env(GRT_REPAIR_ITERATIONS) -max_utilization $::env(MAX_UTILIZATION)
+puts [format "route: after_setup_repair setup_wns_ss_ps %.1f setup_tns_ss_ps %.1f hold_wns_ff_ps %.1f" \
+  [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
 
 # hold with scan_en free, for the shift paths. Both modes hold scan_en constant, so its own hold checks at the
-# scan enables are left out of this repair.
+# scan enables are left out of this repair. Hold buffers may not cost setup: in run 12 the setup repair reached
+# -45.5 ps and the stage ended at -226.5 ps, with five hold buffers on the worst path. Hold misses that only
+# setup-costing buffers would mend are left to the routed ECO rounds, which repair hold on extracted wires.
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 set hold_shift [worst_slack -min -corner ff]
 unset_path_exceptions -hold -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
+puts [format "route: after_hold_repair setup_wns_ss_ps %.1f setup_tns_ss_ps %.1f hold_wns_ff_ps %.1f" \
+  [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
 
 global_connect
 detailed_placement
