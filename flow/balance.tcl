@@ -195,9 +195,13 @@ proc balance_clock_tree {block radius {wire_ps_per_um 0.35} {feeder_ps 15.0}} {
         set nearest_distance $distance
       }
       # a feeder buffer from a tap with room within twice the radius, for a mover that every near tap clocks
-      # too early
-      if {$distance <= 2 * $radius && [dict get $loads $net] < $capacity} {
-        set error [expr {abs($arrival + 1e-12 * ($feeder_ps + $wire_ps_per_um * $distance) + $depth - $aim)}]
+      # too early. An SRAM aimed ahead of the registers may take its feeder from any tap with room: the taps
+      # near the north tier are leaf nets, whose arrival alone put a pending SRAM 129 ps behind its aim in
+      # run 13, while the earlier taps of the upper tree levels stand further off. Beyond twice the radius the
+      # wire's own RC counts too, 1.7e-3 ps/um2 from M5's 19 ohm and 0.17 fF a micron, over the part beyond
+      if {($distance <= 2 * $radius || $lead > 0) && [dict get $loads $net] < $capacity} {
+        set far [expr {max(0.0, $distance - 2 * $radius)}]
+        set error [expr {abs($arrival + 1e-12 * ($feeder_ps + $wire_ps_per_um * $distance + 1.7e-3 * $far * $far) + $depth - $aim)}]
         if {$feed eq "" || $error < $feed_error} {
           set feed $net
           set feed_error $error
