@@ -273,18 +273,18 @@ ICGx5 (SLVT). The tree is built for ``clk`` alone, so nothing is built below a g
 depth of a leaf buffer, and its enable is timed against a clock that arrives only about one gate delay ahead of
 its registers, where a gate with a subtree below it was clocked 76 ps ahead of the mean. The tree builder would
 put the SRAM clock pins on a macro tree of their own, clocked ahead of the registers, so they are taken off the
-net while the tree is built. Each SRAM then gets a leaf buffer of its own beside its clock pins. A balancing
-pass moves every gate and every SRAM leaf buffer to the tap within 30 um where its own registers arrive nearest
-the mean arrival of the ungated registers, and leaves it where it is unless the new tap is better by more than
-5 ps. A tap takes at most 20 loads: with no limit the tree builder's middle nets took most gates of a region (66
-loads on one), and their far loads arrived 55 ps after the driver. A gate that no near tap with room matches within
-10 ps, and the north tier's SRAM leaf buffers, which lie farther than 30 um from any tap, are fed by a feeder
-buffer beside the best tap within reach, which keeps the long wire off that tap's registers. The pending SRAMs,
-aimed 60 ps ahead of the registers, may take that feeder from any tap with room on the die, with the RC of the
-wire beyond 60 um counted, since the taps near the north tier are leaf nets and clocked seven of the eight 71 to 110 ps after
-their aim (run 13, placement estimate at the tree stage). Copies of a full tap's driver, fed from its parent net and placed at the gates, were tried
-first and arrived up to 70 ps late. The constraints are read
-again once the tree is built, so that the port budgets count from that mean arrival.
+net while the tree is built. Each SRAM then gets a leaf buffer of its own beside its clock pins. A balancing pass
+moves every gate and every SRAM leaf buffer to the tap within 30 um where its own registers arrive nearest the
+mean arrival of the ungated registers, and leaves it where it is unless the new tap is better by more than 5 ps.
+A tap takes at most 20 loads: with no limit the tree builder's middle nets took most gates of a region (66 loads
+on one), and their far loads arrived 55 ps after the driver. A gate that no near tap with room matches within 10
+ps, and the north tier's SRAM leaf buffers, which lie farther than 30 um from any tap, are fed by a feeder buffer
+beside the best tap within reach, which keeps the long wire off that tap's registers. The pending SRAMs, aimed 60
+ps ahead of the registers, may take that feeder from any tap with room on the die, with the RC of the wire beyond
+60 um counted, since the taps near the north tier are leaf nets and clocked seven of the eight 71 to 110 ps after
+their aim (run 13, placement estimate at the tree stage). Copies of a full tap's driver, fed from its parent net
+and placed at the gates, were tried first and arrived up to 70 ps late. The constraints are read again once the
+tree is built, so that the port budgets count from that mean arrival.
 
 The chains are stitched after placement. The flops are divided into 16 vertical strips of equal count, west to
 east, one chain each, and each chain runs up its strip in bands of four rows, alternating east and west. Chains

@@ -16,7 +16,8 @@ routed database after detailed routing and after the first round. Run 7's ECO ro
 wire, and run 8's is its repair's view on placement estimates for the changed nets. Runs 9 and 10 made no setup
 repair in the third round, so their ECO rows give only hold. Records of the runs are in the files named in the
 last column. runs/signoff.csv is written by ``signoff run --record`` on run 8, the release layout, and
-runs/signoff_run10.csv by the same command on run 10.
+runs/signoff_run10.csv by the same command on run 10. Run 13 was cut off in its repair stage. Run 14 repeats run
+13's placement (the same build, from an empty build/), so it has no placement row of its own.
 
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================
 Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC    Instances  Cell area um2   Record
@@ -62,4 +63,10 @@ Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC
 12     5c842f2   repair            -226.5    -147,784     -33.3    0         n/a    123,680    n/a             closure
 12     5c842f2   final (own)       -192.1    -87,031      -31.3    0         0      123,680    n/a             closure
 12     5c842f2   sign-off          -192.1    -87,040      -31.3    0         0      123,680    15,591          closure
+13     1b7188e   placement         -101.5    -707         +10.1    n/a       n/a    106,386    14,149          closure
+13     1b7188e   clock tree        -65.5     -3,833       -11.9    n/a       n/a    117,176    n/a             closure
+13     1b7188e   global route      -171.6    -18,379      -39.3    0         n/a    117,176    n/a             closure
+14     ba6cde3   clock tree        -41.8     -7,238       +5.9     n/a       n/a    117,601    n/a             closure
+14     ba6cde3   global route      -115.0    -35,021      -21.0    0         n/a    117,601    n/a             closure
+14     ba6cde3   repair            -80.8     -6,926       -14.9    0         n/a    119,759    n/a             closure
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================

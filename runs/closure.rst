@@ -606,3 +606,69 @@ The die grew past its 45,400 um2 goal because the floorplan sizes the core at 52
 which the readiness logic grew from 91,451 to 93,106 cells. Against run 8, the release layout, WNS is 34.9 ps
 worse and TNS 12.9 ns better. Left for the next run: the ECO rounds on this database, the die size at the
 floorplan, and the tree's tap loading behind the 80 ps gate copies.
+
+Tree taps, the freeze outline and early pending SRAMs (runs 13 and 14)
+---------------------------------------------------------------------
+
+Run 13 is commit 1b7188e from the floorplan on (8 threads), with the synthesis and scan of the same sources. Its
+changes against run 12: the die is the outline of the RTL freeze, 269.136 x 168.210 um (45,271.4 um2, 52.32%
+utilization), in place of a die sized from the netlist, and the tree's balance lets a tap take at most 20 loads,
+feeding a mover that no near tap with room matches within 10 ps through a feeder buffer beside a tap with room.
+The run was cut off in its repair stage. Run 14 is commit ba6cde3, which adds the pending SRAMs' feeder search
+(below) and keeps hold repair from costing setup, built from an empty build/ (8 threads). Up to the stitch, and
+to global route without that search, the same build repeats run 13 to the last digit (placement -101.5 ps, -707.4
+ps TNS, 4,886 flop swaps, 106,386 instances; global route -171.6 ps, -18,378.7 ps TNS, hold -39.3 ps).
+
+======================  ==================  ==================  ==================
+Stage                   Run 12 WNS / TNS    Run 13 WNS / TNS    Run 14 WNS / TNS
+======================  ==================  ==================  ==================
+placement               -56.3 / -292        -101.5 / -707       -101.5 / -707
+clock tree              -77.1 / -28,484     -65.5 / -3,833      -41.8 / -7,238
+global route            -160.8 / -111,104   -171.6 / -18,379    -115.0 / -35,021
+======================  ==================  ==================  ==================
+
+Hold at FF after the tree's repair is -10.6, -11.9 and +5.9 ps, and at global route -96.2, -39.3 and -21.0 ps.
+Placement is 45 ps worse than run 12's on the smaller die (run 12's die was 45,417 um2). At the tree stage of
+run 13, before the tree's repair and on placement estimates, the register clock pins arrive at 286.3 to 365.4 ps
+(p1 to p99: 308.3 to 358.4 ps; run 12: 281.7 to 435.1 ps), and hold is -50.1 ps (run 12: -85.6 ps); 647 of
+780 gates and SRAM leaf buffers are balanced, 186 of them through feeders.
+
+Run 13's worst paths at global route start at one pending SRAM::
+
+    g_lane[2].u_lane.result_cancel/D        -171.58   from u_crossbar.g_bank[1].u_pending.u_sram
+    g_lane[2].u_lane.result_write/D         -169.46   same SRAM
+    g_lane[2].u_lane.result_kind[1]/D       -158.45   same SRAM
+    g_lane[2].u_lane.result_entry[29]/D     -152.28   same SRAM
+    g_lane[2].u_lane.result_give_back/D     -151.17   same SRAM
+    g_lane[2].u_lane.result_kind[0]/D       -132.05
+    g_lane[0].u_lane.result_give_back/D     -111.60
+    u_crossbar.scrub_write[7]/D             -109.77
+    g_lane[0].u_lane.result_kind[1]/D       -102.30
+    g_wheel[0].u_wheel.g_fifo[1].u_gate.u_cell_1/ENA   -91.02
+
+That SRAM's clock arrives at 393 ps through a feeder and its leaf buffer, where its aim was 264 ps (the register
+mean of 324 ps less the 60 ps lead), and its read data then crosses to the lane on a long wire (215 ps into an
+AO222). The pending SRAMs' feeders were looked for only among taps within 30 um beyond the nearest, and the taps
+near the north tier are leaf nets. On run 13's tree (scripts read on the saved tree, placement estimates) seven
+of the eight pending SRAMs are clocked at 335.3 to 374.2 ps, and one at 192.9 ps. Run 14 lets a pending SRAM
+take its feeder from any tap with room on the die and counts the RC of the wire beyond 60 um (1.7e-3 ps per
+um2, from M5's 19 ohm and 0.17 fF a micron); on the same stitched database its pending SRAMs arrive at 254.3 to
+264.2 ps against a register mean of 331.7 ps. Global route then improves by 56.6 ps of WNS and 18.3 ps of hold,
+and the pending SRAMs leave the worst paths; TNS grows from -18.4 ns to -35.0 ns. Run 14's worst paths at global
+route are the lanes' decision (g_lane[0].u_lane.result_write to result_give_back, -115.0 ps, and to the
+crossbar's scrub registers, -113.6 ps) and the wheel's result_lane into the lanes (-109.3 ps).
+
+Run 14's repair on global-route parasitics no longer lets hold buffers cost setup. Its steps, in its own view::
+
+    route: after_setup_repair setup_wns_ss_ps -18.4 setup_tns_ss_ps -2086.6 hold_wns_ff_ps -24.1
+    route: after_hold_repair setup_wns_ss_ps -18.4 setup_tns_ss_ps -2082.6 hold_wns_ff_ps 15.0
+    route: setup_wns_ss_ps -80.8      (after legalizing and routing again)
+    route: setup_tns_ss_ps -6925.7
+    route: hold_wns_ff_ps -14.9
+
+Hold repair now leaves setup where the setup repair put it (-18.4 ps before and after), so the hold buffers
+were not what cost run 12's repair its setup. The loss comes after the repair, in legalizing its 35 new buffers
+and 721 resized cells and in routing again the nets that moved: -18.4 ps became -80.8 ps, and hold went from
++15.0 to -14.9 ps. The worst path after the stage runs from g_wheel[2].u_wheel.result_lane[5] to
+g_lane[0].u_lane.result_give_back through a NAND2x2 of fanout 6 at 139 ps (slew 91 ps), launched at 369.5 ps
+and captured through the result gate u_cell_7 at 311.9 ps.
