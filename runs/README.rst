@@ -17,7 +17,8 @@ wire, and run 8's is its repair's view on placement estimates for the changed ne
 repair in the third round, so their ECO rows give only hold. Records of the runs are in the files named in the
 last column. runs/signoff.csv is written by ``signoff run --record`` on run 8, the release layout, and
 runs/signoff_run10.csv by the same command on run 10. Run 13 was cut off in its repair stage. Run 14 repeats run
-13's placement (the same build, from an empty build/), so it has no placement row of its own.
+13's placement (the same build, from an empty build/), so it has no placement row of its own; its detailed
+routing was stopped for run 15, which reuses its stages up to global route.
 
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================
 Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC    Instances  Cell area um2   Record
@@ -69,4 +70,5 @@ Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC
 14     ba6cde3   clock tree        -41.8     -7,238       +5.9     n/a       n/a    117,601    n/a             closure
 14     ba6cde3   global route      -115.0    -35,021      -21.0    0         n/a    117,601    n/a             closure
 14     ba6cde3   repair            -80.8     -6,926       -14.9    0         n/a    119,759    n/a             closure
+15     3c16252   repair            -22.4     -196         +13.4    0         n/a    119,915    n/a             closure
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================

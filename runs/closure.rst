@@ -672,3 +672,21 @@ and 721 resized cells and in routing again the nets that moved: -18.4 ps became 
 +15.0 to -14.9 ps. The worst path after the stage runs from g_wheel[2].u_wheel.result_lane[5] to
 g_lane[0].u_lane.result_give_back through a NAND2x2 of fanout 6 at 139 ps (slew 91 ps), launched at 369.5 ps
 and captured through the result gate u_cell_7 at 311.9 ps.
+
+Run 15 (commit 3c16252) repairs in two rounds, each repairing, legalizing and routing again, the second on the
+routes of the first. Its first round repeats run 14's repair, and its build reuses run 14's stages up to global
+route (run 14's detailed routing was stopped for it)::
+
+    route: round_2_start setup_wns_ss_ps -80.8 setup_tns_ss_ps -6925.7 hold_wns_ff_ps -14.9
+    route: round_2_flop_vt_swaps 2
+    route: round_2_after_setup_repair setup_wns_ss_ps -22.0 setup_tns_ss_ps -192.2 hold_wns_ff_ps -14.9
+    route: round_2_after_hold_repair setup_wns_ss_ps -22.0 setup_tns_ss_ps -192.2 hold_wns_ff_ps 15.0
+    route: setup_wns_ss_ps -22.4
+    route: setup_tns_ss_ps -195.9
+    route: hold_wns_ff_ps 13.4
+    route: instances 119915
+
+The second round's few changes legalize with a loss of 0.4 ps, so the stage ends with timing nearly met on
+global-route parasitics: -22.4 ps of setup and +13.4 ps of hold, where run 12's repair ended at -226.5 ps and
+-33.3 ps. The three worst paths run from g_lane[0].u_lane.granted_time[3] to the crossbar's scrub registers
+(-22.4 and -18.4 ps) and from granted_time[0] to g_wheel[1].u_wheel.bucket_head[383] (-9.8 ps).
