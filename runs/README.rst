@@ -71,4 +71,6 @@ Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC
 14     ba6cde3   global route      -115.0    -35,021      -21.0    0         n/a    117,601    n/a             closure
 14     ba6cde3   repair            -80.8     -6,926       -14.9    0         n/a    119,759    n/a             closure
 15     3c16252   repair            -22.4     -196         +13.4    0         n/a    119,915    n/a             closure
+15     3c16252   final (own)       -4.6      -12.8        +6.6     0         0      119,915    n/a             closure
+15     3c16252   sign-off          -4.6      -12.8        +6.6     0         0      119,915    15,325          closure
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================

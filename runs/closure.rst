@@ -690,3 +690,41 @@ The second round's few changes legalize with a loss of 0.4 ps, so the stage ends
 global-route parasitics: -22.4 ps of setup and +13.4 ps of hold, where run 12's repair ended at -226.5 ps and
 -33.3 ps. The three worst paths run from g_lane[0].u_lane.granted_time[3] to the crossbar's scrub registers
 (-22.4 and -18.4 ps) and from granted_time[0] to g_wheel[1].u_wheel.bucket_head[383] (-9.8 ps).
+
+Run 15 routed with no marker (detailed routing from the stage's global routing, 64 passes at most). ``make
+signoff FINAL_FROM=10_route`` then took the routed database, with no ECO round, through the final stage, the
+views, sign-off and the own checks. The flow's own extraction read::
+
+    final: setup_wns_ss_ps -4.6
+    final: setup_tns_ss_ps -12.8
+    final: hold_wns_ff_ps 6.6
+    final: instances 119915
+
+and sign-off ended in SIGNOFF FAIL with 26 groups passing, among them DRC, LVS, routing, clocks (port skew
+32.4 ps at SS against 58.8 ps, clock slew 47.3 ps at TT against 60 ps), IR (2.16% on VSS, estimate), power
+(178.6 mW, estimate), goals (die 45,271 um2) and every functional group, and the own checks passing::
+
+    fail setup/func/SS: -0.004633 ns, u_crossbar.return_select[13]/QN to
+         g_lane[0].u_lane.result_give_back/D; 5 of 25546 endpoints miss, by 0.01276 ns in all
+    fail pending/hold/func/FF: nothing fails under the pending row evq:slack:hold/func/FF: remove the row
+    fail pending/hold/shift/FF: nothing fails under the pending row evq:slack:hold/shift/FF: remove the row
+    fail port_buffers: 34 ports meet logic with no buffer or pad between
+    fail slew/func/SS: 76 pins over; worst _172177_/A 0.6963 ns (at most 0.32)
+    fail record: setup_slack_ns -0.004633, recorded as -0.15718; hold_slack_ns 0.006616, recorded as -0.018166
+
+Setup and hold equal the flow's final figures. Hold is met at every corner in both modes (FF +6.6 ps, TT
++11.6 ps, SS +18.6 ps). The five setup misses are::
+
+    g_lane[0].u_lane.result_give_back/D     -4.6   from u_crossbar.return_select[13]
+    g_lane[0].u_lane.result_write/D         -4.1   from u_crossbar.return_select[13]
+    g_wheel[1].u_wheel.dequeue_record[4]/D  -2.2   from g_wheel[0].u_wheel.now_bucket[1]
+    u_crossbar.scrub_write[1]/D             -1.6   from g_lane[0].u_lane.granted_time[13]
+    g_lane[0].u_lane.result_kind[1]/D       -0.2   from u_crossbar.return_select[13]
+
+The slew misses are the 64 constant egress outputs: one TIELO drives their 64 port buffers across the south
+edge (0.63 to 0.70 ns at their inputs). The other twelve are logic, clock-gate and port pins on long nets, at
+320.1 to 337.6 ps (worst place36683/A). The port buffers and the
+tie cell of each load are the ECO round's work (flow/eco.tcl), which this sign-off did not include. Register
+skew is 86.6 ps at SS (scripts/clock_report.tcl on the final extraction; run 12: 201.9 ps, run 8: 104.3 ps),
+with a mean register latency of 320.6 ps. Against run 8, the release layout, setup is 152.6 ps better (TNS
+-12.8 ps for -100.0 ns), hold is met where run 8 missed by 18.2 ps, and the slew misses are of one cause.
