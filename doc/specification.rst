@@ -263,9 +263,12 @@ with 8 ps of uncertainty, and the flow repairs it with a margin of 15 ps, so a s
 buffers only on the shortest paths.
 
 The tree as built misses that target. In run 8 (scripts/clock_report.tcl on the final extraction) the register
-clock pins arrive at 309.9 ps on average at SS, with 104.3 ps between the earliest and the latest (90.5 ps at
-TT, 85.4 ps at FF), and the SRAM clock pins at 338.4 ps. The latest pins are those behind clock-gate copies,
-whose output lags their clock pin.
+clock pins arrive at 309.9 ps on average at SS, with 104.3 ps between the earliest and the latest (90.5 ps at TT,
+85.4 ps at FF), and the SRAM clock pins at 338.4 ps. The latest pins are those behind clock-gate copies, whose
+output lags their clock pin. In run 15, with the tap limit, the feeders and the early pending SRAMs, the register
+clock pins arrive at 320.6 ps on average at SS with 86.6 ps between the earliest and the latest (73.8 ps at TT,
+69.5 ps at FF), and the SRAM clock pins at 298.3 ps, from 235.5 ps at a pending SRAM (the same script on run 15's
+final extraction).
 
 The netlist has 67 clock gates of 46 to 82 registers each. In layout each gate is copied so that every copy
 drives at most 12 registers within 20 um (width plus height of their box), placed at their centre, and sized to
