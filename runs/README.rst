@@ -18,7 +18,8 @@ repair in the third round, so their ECO rows give only hold. Records of the runs
 last column. runs/signoff.csv is written by ``signoff run --record`` on run 8, the release layout, and
 runs/signoff_run10.csv by the same command on run 10. Run 13 was cut off in its repair stage. Run 14 repeats run
 13's placement (the same build, from an empty build/), so it has no placement row of its own; its detailed
-routing was stopped for run 15, which reuses its stages up to global route.
+routing was stopped for run 15, which reuses its stages up to global route. Run 16 is run 15's routed database
+through one ECO round, read by the flow's own extraction; its sign-off was not run.
 
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================
 Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC    Instances  Cell area um2   Record
@@ -73,4 +74,5 @@ Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC
 15     3c16252   repair            -22.4     -196         +13.4    0         n/a    119,915    n/a             closure
 15     3c16252   final (own)       -4.6      -12.8        +6.6     0         0      119,915    n/a             closure
 15     3c16252   sign-off          -4.6      -12.8        +6.6     0         0      119,915    15,325          closure
+16     3c16252   ECO, final (own)  -81.3     -6,987       -22.6    0         0      120,374    n/a             closure
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================

@@ -728,3 +728,21 @@ tie cell of each load are the ECO round's work (flow/eco.tcl), which this sign-o
 skew is 86.6 ps at SS (scripts/clock_report.tcl on the final extraction; run 12: 201.9 ps, run 8: 104.3 ps),
 with a mean register latency of 320.6 ps. Against run 8, the release layout, setup is 152.6 ps better (TNS
 -12.8 ps for -100.0 ns), hold is met where run 8 missed by 18.2 ps, and the slew misses are of one cause.
+
+Run 16 is run 15's routed database through one ECO round (``make eco``, then the final stage with
+``FINAL_FROM=10_eco``, 8 threads). Its first attempt was killed by the kernel for memory (22 GB) in detailed
+routing while sign-off of run 15 ran beside it; the second ran alone. The round buffered 35 input ports again,
+repaired 25 slew nets with 29 buffers, and its repair view read +5.4 ps of setup and +6.6 ps of hold; it then
+removed the wires of all 120,015 nets and routed again with no marker. The flow's extraction of the result::
+
+    final: setup_wns_ss_ps -81.3
+    final: setup_tns_ss_ps -6986.6
+    final: hold_wns_ff_ps -22.6
+    final: hold_tns_ff_ps -2178.6
+    final: instances 120374
+
+The new route of every net took setup from -4.6 ps to -81.3 ps (g_wheel[2].u_wheel.queue_head[0] to
+earliest_time[70], then the wheel's result_lane into the lanes' decision at -79.3 ps) and hold from +6.6 ps to
+-22.6 ps, as in runs 7 to 11. Sign-off of run 16 was not run, so run 15 stays the best layout. The port buffers
+and the tie cell of each load need no timing repair of their own, so the next step is to make them before
+detailed routing, in the repair stage, so that the routed layout needs no round that routes every net again.
