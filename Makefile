@@ -38,7 +38,9 @@ GRT_REPAIR_ITERATIONS ?= 300
 GRT_REPAIR_ROUNDS ?= 2
 DRT_END_ITER ?= 64
 ROUTE_FROM ?= 9_repair
-FINAL_FROM ?= 10_eco2
+# the routed database without an ECO round: run 15 signed off at -4.6 ps from it, and one round routed every net
+# again and read -81.3 ps (run 16)
+FINAL_FROM ?= 10_route
 ECO_HOLD_MARGIN ?= 5
 ECO_SLEW_MARGIN ?= 10
 ECO3_HOLD_MARGIN ?= 25
@@ -227,7 +229,7 @@ $(FLOW_DIR)/10_eco2.odb: $(KEYS)/10_eco2.key | $(FLOW_DIR)/10_eco.odb
 # at -18.2 ps and slew at 10% left 39 pins over in the second round. Its setup repair is left out, since it went
 # from -148.1 to -153.9 ps in its own view over 1,500 moves, and its hold repair keeps setup, since hold buffers
 # that were free to cost setup took it to -189.9 ps (run 9). The round met hold and lost setup to the new route
-# (run 10), so it is built only with FINAL_FROM=10_eco3, and the default final database is the second round's
+# (run 10), so it is built only with FINAL_FROM=10_eco3
 $(FLOW_DIR)/10_eco3.odb: private export ECO_FROM := 10_eco2
 $(FLOW_DIR)/10_eco3.odb: private export ECO_TO := 10_eco3
 $(FLOW_DIR)/10_eco3.odb: private export ECO_HOLD_MARGIN := $(ECO3_HOLD_MARGIN)
