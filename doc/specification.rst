@@ -454,19 +454,28 @@ only at the rising edge, and cuts the SRAM arrays so that both sides read the sa
 ======  ====================================  ======================================================================
 Mutant  Change                                Answer
 ======  ====================================  ======================================================================
-2       bit 22 of bank 1's earliest time      open (m2_request_bit), proved only under two assumptions that no proof
-        stuck at 1 in the ``ts_req`` check    covers. The time sync unit alone is not equivalent. At the top it
-                                              differs only if bank 1, idle, reports a time at or before G while
-                                              the slice is quiet. The case proves the miter with bank 1 shown busy
-                                              in that state, and proves by k-induction that the time sync keeps G
-                                              steady in WAIT_DONE and moves it forward only after two steady cycles
-                                              (time_steady), that the insert queue head holds a time 1 to 2^16 - 1
-                                              after G (insert_queue), and that a steady, idle bank reports a time 1
-                                              to 2^31 - 1 after G (earliest_ahead). The last proof assumes that far
-                                              records read back by the walk lie less than 2^16 after G, an
-                                              invariant on the record memory that the cut arrays leave free, and
-                                              that the bank is idle with no result arriving in the cycle before G
-                                              moves, which follows from the raise condition but is not proved.
+2       bit 22 of bank 1's earliest time      open (m2_request_bit), proved only under assumptions on the wheel bank
+        stuck at 1 in the ``ts_req`` check    that no proof covers. The time sync unit alone is not equivalent. At
+                                              the top it differs only if bank 1, idle, reports a time at or before G
+                                              with bit 22 clear while the slice is quiet. The case proves the miter
+                                              with bank 1 shown busy in that state, and proves by k-induction that
+                                              the time sync keeps G steady in WAIT_DONE and moves it forward only
+                                              after two steady cycles (time_steady), that from the cycle that raises
+                                              ``ts_req`` until G moves no result, flush or marker reaches bank 1,
+                                              and G moves only as that phase ends and not past the earliest time of
+                                              the raise (request_quiet, on the slice with its wheel banks cut out),
+                                              that the insert queue head holds a time 1 to 2^16 - 1 after G
+                                              (insert_queue), and that a steady, idle bank reports a time 1 to
+                                              2^31 - 1 after G or one of the last 2^16 times before the wrap, and
+                                              stays idle with its earliest time through the request
+                                              (earliest_ahead). The far minimum is taken without regard to the wrap,
+                                              so near the wrap a far record read back by the walk may lie behind G.
+                                              The last proof assumes that such a record lies among the last 2^16
+                                              times before the wrap, and that every other far record read back lies
+                                              less than 2^16 after G, which the cut arrays leave free. It also takes
+                                              the lanes' limits on results as given: a record's time is G plus 1 to
+                                              2^16 - 1, each side carries one lane, and results never overfill the
+                                              insert queue.
 12      clock of egress FIFO entry 0 of       proved (m12_egress_gate). The entry is written at the falling edge
         wheel bank 0 inverted                 instead of the rising edge, with the same beat. The miter compares
                                               the bank with an extra output that shows entry 0 as the next rising

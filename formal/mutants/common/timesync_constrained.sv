@@ -1,8 +1,8 @@
 // time sync with the view of wheel bank BANK limited to what the bank can present: in state WAIT_DONE, while
-// idle, it reports no held time at or before G, times taken as serial numbers 1 to 2^31 - 1 after G. Outside
-// the limit the bank is shown busy, so that the miter needs no assumption. The limit rests on two proofs on the
-// original RTL: the bank holds it while G is steady (wheel_earliest), and the assertion below shows that G is
-// steady in WAIT_DONE.
+// idle, it reports no held time at or before G, times taken as serial numbers 1 to 2^31 - 1 after G, other than
+// one of the last 2^16 times before the wrap. Such a time has bit 22 set. Outside the limit the bank is shown
+// busy, so that the miter needs no assumption. The limit rests on two proofs on the original RTL: the bank
+// holds it while G is steady (wheel_earliest), and the assertion below shows that G is steady in WAIT_DONE.
 module timesync_constrained
   import evq_pkg::*;
 #(
@@ -67,7 +67,8 @@ module timesync_constrained
   // WAIT_DONE is the first state of the time sync's state_t
   assign waiting = u_timesync.state == 2'd0;
   assign lead = earliest_time[BANK] - granted_time;
-  assign held_behind = waiting && bank_idle[BANK] && earliest_valid[BANK] && ((lead == '0) || lead[TIME_BITS-1]);
+  assign held_behind = waiting && bank_idle[BANK] && earliest_valid[BANK] && ((lead == '0) || lead[TIME_BITS-1])
+                       && !(&earliest_time[BANK][TIME_BITS-1:16]);
 
   always_comb begin
     view_idle = bank_idle;

@@ -1,9 +1,9 @@
 // registered wheel bank with the time sync's limits on G and the lanes' limits on results as assumptions, for the
-// proof that an idle bank never reports a held time at or before G. Times are compared as serial numbers, a
-// time later than G lying 1 to 2^31 - 1 after it, so the proof covers the wrap of 2^32 as well. With QUEUE set
-// the proof covers instead one insert queue entry, chosen freely, and the record that the bank writes from it,
-// and the property proof takes that result as an assumption. The solver did not finish with all eight entries
-// asserted at once.
+// proof that an idle bank never reports a held time at or before G other than one of the last 2^16 times before
+// the wrap. Times are compared as serial numbers, a time later than G lying 1 to 2^31 - 1 after it, so the proof
+// covers the wrap of 2^32 as well. With QUEUE set the proof covers instead one insert queue entry, chosen
+// freely, and the record that the bank writes from it, and the property proof takes that result as an
+// assumption. The solver did not finish with all eight entries asserted at once.
 module wheel_earliest
   import evq_pkg::*;
 #(
@@ -34,6 +34,7 @@ module wheel_earliest
   input  logic [1:0] free_late_valid,
   input  status_t [1:0] free_late_status,
   input  logic free_egress_ready,
+  input  logic free_asking,
   input  logic [2:0] free_entry
 );
 
@@ -109,6 +110,10 @@ module wheel_earliest
   logic past_valid;
   logic [TIME_BITS-1:0] past_earliest;
   logic past_result;
+  logic past_asking;
+
+  // the time sync in REQUEST or GRANTED, the phase that slice_request describes
+  logic asking;
 
   initial started = 1'b0;
 
@@ -121,6 +126,19 @@ module wheel_earliest
     past_valid <= earliest_valid;
     past_earliest <= earliest_time;
     past_result <= |side_valid;
+    past_asking <= asking;
+    asking <= free_asking;
+  end
+
+  // earliest time of the bank in the cycle that raised the request
+  logic asked_valid;
+  logic [TIME_BITS-1:0] asked_time;
+
+  always_ff @(posedge clk) begin
+    if (!asking) begin
+      asked_valid <= earliest_valid;
+      asked_time <= earliest_time;
+    end
   end
 
   // G moved at the last edge without a reset or flush to clear the bank, and G steady once no such move came in
@@ -163,21 +181,31 @@ module wheel_earliest
     assume (32'(u_registered.u_wheel.queue_count) + 32'(u_registered.u_wheel.first_valid)
             + 32'(u_registered.u_wheel.second_valid) - 32'(u_registered.u_wheel.queue_pop) <= INSERT_DEPTH);
 
-    // a far record that the walk reads back lies at or after G and within the delay span. The cut array
-    // leaves the word free, and this limit on it is not proved here
-    if (u_registered.u_wheel.walk_link) begin
-      assume ((u_registered.u_wheel.walk_data.event_time - granted_time) < DELAY_SPAN);
+    // the request phase as slice_request proves it. The request rises after a quiet cycle with G steady and
+    // every held time after G, nothing reaches the bank while it lasts, and G moves only as it ends, to a time
+    // at or before the earliest time of the raise
+    if (started) begin
+      if (asking && !past_asking) begin
+        assume (past_idle && !past_result && past_steady && !past_rst && !past_flush);
+        assume (!past_valid || (past_earliest > past_time));
+      end
+      if (asking) begin
+        assume (!(|side_valid) && !flush && !u_registered.marker_go);
+        assume (granted_time == past_time);
+      end
+      if (past_rst || past_flush) begin
+        assume (!asking);
+      end
+      if (moved) begin
+        assume (past_asking && !asking);
+        assume (!asked_valid || (granted_time <= asked_time));
+      end
     end
 
-    // G moves at a reset, at a time base load (with flush), or at a grant. A grant follows a request raised while
-    // the slice was quiet, so the bank was idle with no result in flight and kept its earliest time. The new G
-    // lies after the old one and at or before every held time, and G had not moved for two cycles before
+    // a grant moves G forward after two steady cycles (time_steady)
     if (moved) begin
       assume (past_steady);
-      assume (past_idle && !past_result);
       assume (granted_time > past_time);
-      assume (!past_valid || (past_earliest > past_time));
-      assume (!past_valid || (granted_time <= past_earliest));
     end
   end
 
@@ -219,11 +247,47 @@ module wheel_earliest
         assert (queue_count == '0);
       end
       assert (queue_count <= 4'(INSERT_DEPTH));
+      if (asking) begin
+        assert (queue_count == '0);
+      end
       assert (u_registered.u_wheel.queue_tail == 3'(queue_head + queue_count[2:0]));
     end
   end
 
   if (!QUEUE) begin : g_earliest
+    // a held time lies less than 2^16 after G, or among the last 2^16 times before the wrap and at or before G.
+    // The far minimum is taken without regard to the wrap, so near the wrap a far record read back by the walk
+    // may lie behind G
+    function automatic logic held_time(input logic [TIME_BITS-1:0] event_time, input logic [TIME_BITS-1:0] now);
+      return ((event_time - now) < DELAY_SPAN) || ((&event_time[TIME_BITS-1:16]) && (event_time <= now));
+    endfunction
+
+    // a held time below G unsigned has G among the last 2^16 times before the wrap
+    function automatic logic below_wrap(input logic [TIME_BITS-1:0] event_time, input logic [TIME_BITS-1:0] now);
+      return !(event_time < now) || (&now[TIME_BITS-1:16]);
+    endfunction
+
+    // bank state by short names
+    logic [63:0] bucket_valid;
+    logic far_valid;
+    logic [TIME_BITS-1:0] far_min;
+    logic dequeue_pending;
+    logic walk_needed;
+    logic walk_active;
+    logic walk_pending;
+    logic walk_link;
+    logic [TIME_BITS-1:0] walk_time;
+
+    assign bucket_valid = u_registered.u_wheel.bucket_valid;
+    assign far_valid = u_registered.u_wheel.far_valid;
+    assign far_min = u_registered.u_wheel.far_min;
+    assign dequeue_pending = u_registered.u_wheel.dequeue_pending;
+    assign walk_needed = u_registered.u_wheel.walk_needed;
+    assign walk_active = u_registered.u_wheel.walk_active;
+    assign walk_pending = u_registered.u_wheel.walk_pending;
+    assign walk_link = u_registered.u_wheel.walk_link;
+    assign walk_time = u_registered.u_wheel.walk_data.event_time;
+
     always_comb begin
       // the record written from the queue head, proved with QUEUE set
       if (u_registered.u_wheel.insert_write) begin
@@ -231,8 +295,69 @@ module wheel_earliest
         assume (head_in_window == (head_lead < TIME_BITS'(64)));
       end
 
+      // a far record that the walk reads back keeps to the limit on held times. The cut array leaves the word
+      // free, and this limit on it is not proved here
+      if (walk_link) begin
+        assume (held_time(walk_time, granted_time) && below_wrap(walk_time, granted_time));
+      end
+    end
+
+    // walk and dequeue sequences, from zeros before the first edge
+    always_comb begin
+      if (!started) begin
+        assert (!asking && (bucket_valid == '0) && !walk_needed && !walk_active && !walk_pending && !walk_link);
+        assert (!dequeue_pending);
+      end
+      assert (walk_active == (walk_pending || walk_link));
+      assert (!(walk_pending && walk_link));
+      assert (!(walk_needed && walk_active));
+      assert (!(dequeue_pending && walk_active));
+      assert (!walk_needed || far_valid);
+    end
+
+    always_comb begin
       if (started && steady && idle && earliest_valid) begin
-        assert ((lead != '0) && !lead[TIME_BITS-1]);
+        assert (((lead != '0) && !lead[TIME_BITS-1]) || (&earliest_time[TIME_BITS-1:16]));
+      end
+
+      if (past_steady) begin
+        assert (!past_moved);
+      end
+
+      // G holds through a walk or a dequeue, which start only after an idle cycle that ends a move
+      if (started && (walk_active || dequeue_pending)) begin
+        assert (steady);
+      end
+
+      // an idle cycle starts no dequeue or walk
+      if (started && past_asking) begin
+        assert (past_idle && !past_result);
+      end
+      if (started && past_idle) begin
+        assert (!walk_active && !walk_pending && !dequeue_pending);
+      end
+      if (moved) begin
+        assert (!u_registered.u_wheel.due_valid && !walk_needed && (queue_count == '0));
+      end
+
+      // a settled bank holds a time exactly while it holds a record, and under a steady G the scan's time. The
+      // record linked at the last edge joins by an unsigned compare, which differs from the scan only when one of
+      // the two times lies at or before G
+      if (started && idle) begin
+        assert (earliest_valid == ((|bucket_valid) || far_valid));
+      end
+      if (started && u_registered.u_wheel.settled && steady) begin
+        assert (earliest_valid == u_registered.u_wheel.scan_valid);
+        assert (!earliest_valid || (earliest_time == u_registered.u_wheel.scan_time)
+                || (earliest_time <= granted_time));
+      end
+
+      // the bank stays idle through the request phase and keeps the earliest time of the raise
+      if (started && asking) begin
+        assert (steady && idle);
+        assert (earliest_valid == asked_valid);
+        assert (!asked_valid || (earliest_time == asked_time));
+        assert (!asked_valid || (asked_time > granted_time));
       end
 
       if (started) begin
@@ -241,9 +366,12 @@ module wheel_earliest
         assert (u_registered.u_wheel.upper_mask == ({64{1'b1}} << past_time[5:0]));
         assert (u_registered.u_wheel.next_epoch == (past_time[TIME_BITS-1:6] + 1'b1));
 
-        // far list
-        if (u_registered.u_wheel.far_valid) begin
-          assert (far_lead < DELAY_SPAN);
+        // far list. A far record that comes within the window is walked before anything else is linked
+        if (!moved && far_valid && (far_lead < TIME_BITS'(64))) begin
+          assert (walk_needed && !walk_active);
+        end
+        if (far_valid) begin
+          assert (held_time(far_min, granted_time) && below_wrap(far_min, granted_time));
           if (steady && idle) begin
             assert (far_lead >= TIME_BITS'(64));
             if (earliest_valid && (earliest_time > granted_time)) begin
