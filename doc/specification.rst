@@ -268,11 +268,12 @@ clock pins arrive at 309.9 ps on average at SS, with 104.3 ps between the earlie
 output lags their clock pin. In run 15, with the tap limit, the feeders and the early pending SRAMs, the register
 clock pins arrive at 320.6 ps on average at SS with 86.6 ps between the earliest and the latest (73.8 ps at TT,
 69.5 ps at FF), and the SRAM clock pins at 298.3 ps, from 235.5 ps at a pending SRAM (the same script on run 15's
-final extraction). Run 18, the signed-off layout, has the same tree with three register-tree buffers above one
-port register's leaf taken to SLVT by the VT stage for a hold path. Its register clock pins arrive at 316.9 ps on
-average at SS with 86.9 ps between the earliest and the latest (74.6 ps at TT, 71.1 ps at FF), and its SRAM clock
-pins at 295.2 ps, from 206.4 ps at a pending SRAM (the same script on run 18's final extraction). The register
-skew is thus 28 ps over the target. No path misses because of it, since setup and hold are met at every corner
+final extraction). Run 20, the signed-off layout, has the same tree, built from an empty build/ with the SRAMs
+taken in name order, and three register-tree buffers above one port register's leaf taken to SLVT by the VT stage
+for a hold path. Its register clock pins arrive at 312.9 ps on average at SS with 79.0 ps between the earliest and
+the latest (71.0 ps at TT, 69.6 ps at FF), and its SRAM clock pins at 290.7 ps, from 213.9 ps at a pending SRAM
+(the same script on run 20's final extraction). The register
+skew is thus 20 ps over the target. No path misses because of it, since setup and hold are met at every corner
 with the skew as built.
 
 The netlist has 67 clock gates of 46 to 82 registers each. In layout each gate is copied so that every copy

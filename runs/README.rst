@@ -15,7 +15,7 @@ from the same build/. Its route row and its ECO row are the flow's own extractio
 routed database after detailed routing and after the first round. Run 7's ECO row is the repair's own view, in which the changed nets had no
 wire, and run 8's is its repair's view on placement estimates for the changed nets. Runs 9 and 10 made no setup
 repair in the third round, so their ECO rows give only hold. Records of the runs are in the files named in the
-last column. runs/signoff.csv is written by ``signoff run --record`` on run 18, the signed-off layout, and
+last column. runs/signoff.csv is written by ``signoff run --record`` on run 20, the signed-off layout, and
 runs/signoff_run10.csv by the same command on run 10. Run 13 was cut off in its repair stage. Run 14 repeats run
 13's placement (the same build, from an empty build/), so it has no placement row of its own; its detailed
 routing was stopped for run 15, which reuses its stages up to global route. Run 16 is run 15's routed database
@@ -29,7 +29,9 @@ repair and route were built at commit d7b8798 with ``GRT_REPAIR_ROUNDS=3`` on th
 default from commit b12822f on, so their keys equal those of the later commits; its VT, final and sign-off rows
 are of commit fc42a44. Run 19 is ``make signoff`` from an empty build/ in a clean clone of the release commit
 acd3601, stopped in its repair stage at the end of the working session; its files up to the stitch equal
-run 15's byte for byte.
+run 15's byte for byte. Run 20 is ``make signoff`` from an empty build/ in a clean clone of commit 6372980 (8
+threads), which built every stage and passed sign-off and the own checks; its files up to the stitch equal run
+15's, and its route and VT rows are read as run 18's are.
 
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================
 Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC    Instances  Cell area um2   Record
@@ -95,4 +97,11 @@ Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC
 18     fc42a44   sign-off          +5.5      0.0          +3.5     0         0      120,497    15,361          closure
 19     acd3601   clock tree        -41.8     -7,280       +5.9     n/a       n/a    117,603    n/a             closure
 19     acd3601   global route      -138.8    -77,032      -23.1    0         n/a    117,603    n/a             closure
+20     6372980   clock tree        -41.8     -7,230       +5.9     n/a       n/a    117,603    n/a             closure
+20     6372980   global route      -133.8    -21,968      -7.5     0         n/a    117,603    n/a             closure
+20     6372980   repair            -5.3      -7.5         +15.0    0         n/a    119,530    n/a             closure
+20     6372980   route (own)       -11.0     -33.2        -4.6     0         0      119,530    n/a             closure
+20     6372980   VT ECO (own)      +4.8      0.0          +6.5     0         0      119,530    n/a             closure
+20     6372980   final (own)       +4.8      0.0          +6.5     0         0      119,530    n/a             closure
+20     6372980   sign-off          +4.8      0.0          +6.4     0         0      119,530    15,290          closure
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================
