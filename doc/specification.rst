@@ -474,9 +474,15 @@ Mutant  Change                                Answer
                                               The last proof assumes that such a record lies among the last 2^16
                                               times before the wrap, and that every other far record read back lies
                                               less than 2^16 after G, which the cut arrays leave free. It also takes
-                                              the lanes' limits on results as given: a record's time is G plus 1 to
-                                              2^16 - 1, each side carries one lane, and results never overfill the
-                                              insert queue.
+                                              two of the lanes' limits on results as given, that a record's time is
+                                              G plus 1 to 2^16 - 1 and that each side carries one lane. The third,
+                                              that results never overfill the insert queue, is proved on the bank
+                                              from the first reset on (insert_credit). That proof takes the
+                                              crossbar's handshake as given, which the case proves on the slice with
+                                              its wheel banks cut out (bank_handshake). A grant needs the bank
+                                              ready, the pending bank decides in the next cycle and its result
+                                              reaches the wheel bank in the one after, and a flush finds nothing
+                                              granted or deciding.
 12      clock of egress FIFO entry 0 of       proved (m12_egress_gate). The entry is written at the falling edge
         wheel bank 0 inverted                 instead of the rising edge, with the same beat. The miter compares
                                               the bank with an extra output that shows entry 0 as the next rising

@@ -19,8 +19,8 @@ formal-mutants-bad:
 	FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) tests/cases/formal_mutants_bad/run $(FORMAL_DIR)/bad
 
 # cases not closed: m2 passes only under assumptions of its bank proof that no proof covers (the times of far
-# records read back from the record memory, and the lanes' limits on results); m109 is caught by the bench and
-# not equivalent
+# records read back from the record memory, the times of the lanes' results, and one lane per side); m109 is
+# caught by the bench and not equivalent
 formal-mutants-open:
 	@status=0; for c in $(FORMAL_OPEN); do \
 	  FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) formal/mutants/prove formal/mutants/$$c $(FORMAL_DIR)/$$c || status=1; \

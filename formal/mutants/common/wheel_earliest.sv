@@ -177,7 +177,7 @@ module wheel_earliest
     end
 
     // the crossbar grants a pending bank only against a credit, and a credit stands for one free entry of the
-    // insert queue, so results never overfill it
+    // insert queue, so results never overfill it (insert_credit)
     assume (32'(u_registered.u_wheel.queue_count) + 32'(u_registered.u_wheel.first_valid)
             + 32'(u_registered.u_wheel.second_valid) - 32'(u_registered.u_wheel.queue_pop) <= INSERT_DEPTH);
 
