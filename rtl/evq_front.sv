@@ -65,6 +65,7 @@ module evq_front
   logic [1:0] pop;
   logic [1:0] older_than_stream0;
   logic [1:0] older_than_stream1;
+  logic config_busy;
 
   // beats of the other stream that were taken before a new beat, stream 0 first in one cycle
   assign older_than_stream0 = skid_count[1];
@@ -77,6 +78,8 @@ module evq_front
     .in_ready(ing0_ready),
     .in_data(ing0_data),
     .ingress_hold(ingress_hold),
+    .config_busy(config_busy),
+    .other_config(config_valid[1]),
     .granted_time(granted_time),
     .other_older(older_than_stream0),
     .other_pop(pop[1]),
@@ -109,6 +112,8 @@ module evq_front
     .in_ready(ing1_ready),
     .in_data(ing1_data),
     .ingress_hold(ingress_hold),
+    .config_busy(config_busy),
+    .other_config(config_valid[0]),
     .granted_time(granted_time),
     .other_older(older_than_stream1),
     .other_pop(pop[0]),
@@ -137,7 +142,6 @@ module evq_front
   // configuration
   logic block;
   logic front_work;
-  logic config_busy;
   logic fanout_write;
   logic fanout_write_bank;
   logic [7:0] fanout_write_address;

@@ -9,6 +9,8 @@ module evq_ingress
   input logic [63:0] in_data,
 
   input logic ingress_hold,
+  input logic config_busy,
+  input logic other_config,
   input logic [TIME_BITS-1:0] granted_time,
 
   input logic [1:0] other_older,
@@ -142,7 +144,13 @@ module evq_ingress
   assign config_type = header ? head_type : packet_type;
   assign config_data = head_data;
 
-  assign step_beat = head_valid && header && head_type == PKT_STEP_DONE;
+  // a step-done beat waits for every configuration packet taken before it: while the configuration unit is busy,
+  // while the other stream's head is one of them, and while two beats of the other stream are older, since the
+  // second may be one
+  logic step_hold;
+
+  assign step_hold = config_busy || (head_older == 2'd2) || (head_older == 2'd1 && other_config);
+  assign step_beat = head_valid && header && head_type == PKT_STEP_DONE && !step_hold;
   assign drop_beat = head_valid && header && head_type > PKT_STEP_DONE;
 
   assign skip = step_beat | drop_beat;

@@ -27,6 +27,7 @@ module evq_wheel_bank
   input  logic [1:0] bank_grant,
   input  logic [1:0] bank_deciding,
   output logic [1:0] bank_ready,
+  output logic [1:0] high_ready,
   output logic [1:0] offer_valid,
   output logic [1:0][RECORD_BITS-1:0] offer_record,
   output logic [1:0][GEN_BITS-1:0] offer_gen,
@@ -744,6 +745,10 @@ module evq_wheel_bank
 
   assign bank_ready[0] = ready_low[grant_seen];
   assign bank_ready[1] = ready_high_both[grant_seen] || (ready_high_one[grant_seen] && !low_request);
+
+  // the high bank's readiness with both offers and with one, for the grant rule to complete with the low request
+  assign high_ready[0] = ready_high_both[grant_seen];
+  assign high_ready[1] = ready_high_one[grant_seen];
 
   // the registered form equals the rule in every cycle once a reset has acted (simulation check; synthesis and
   // the formal cases read the RTL without assertions)
