@@ -82,6 +82,7 @@ Type  Beat          Fields
 ====  ============  ====================================================================================
 
 Bits of an egress beat that the table does not name are zero. Events of net N are sent only on stream N[1:0]. Status beats are sent on the stream of the net that they name.
+Status beats are not ordered against step markers or ``ts_req``.
 
 =====  ===================  ===========================================================================
 Code   Status               Net, value and time
@@ -98,9 +99,9 @@ ready. A grant is taken in a cycle in which ``ts_req`` and ``ts_gnt`` are high a
 than the granted time G. The new granted time is the smaller of ``ts_gnt_time`` and ``ts_req_time``, and
 ``ts_req`` falls at the next edge. A grant in any other cycle is ignored.
 
-``ts_req_time`` is the earliest time of a held event, or the time limit (see the specification, Time
-synchronization) when it is earlier or when no event is held. The controller may grant any time after G up to
-``ts_req_time``.
+``ts_req_time`` is the earliest time of a held record, cancelled records included, or the time limit
+(Specification, Pending entries and the scrubber) when it is earlier or when no record is held. The controller
+may grant any time after G up to ``ts_req_time``.
 
 Outcomes where requests meet
 ----------------------------
@@ -110,8 +111,9 @@ Requests                                   Outcome
 =========================================  ===============================================================
 Two arcs to one target net                 Decided in ingress order, never in one cycle. The later decision
                                            sees the earlier one's result. Ingress order is stream order, and
-                                           stream 0 before stream 1 for beats taken in one cycle; within a
-                                           net change the arcs are in address order.
+                                           stream 0 before stream 1 for beats taken in one cycle. Within a
+                                           net change the arcs are in the order base, base + 1, and so on,
+                                           modulo 2,048.
 Arcs to one pending bank                   One decision per bank per cycle, oldest arc first. The others wait.
                                            The outcome is as for ingress order.
 Arcs to one wheel bank                     Decided events enter the bank's insert queue in decision order.
@@ -122,6 +124,15 @@ Configuration and net change, one stream   Stream order. A configuration packet 
                                            the later ones.
 Configuration and net change, two streams  The order is free. Either the configuration takes effect before
                                            every arc of the other stream's net change, or after all of them.
+Configuration on both streams              The order is free.
+Configuration and step done                Ingress order for every configuration packet taken before the
+                                           step-done beat. A step-done beat is acted on only after every
+                                           configuration packet ahead of it on its stream, and every one
+                                           taken before it on the other stream (handshake order, stream 0
+                                           first in one cycle), has taken effect, so a step-done beat for
+                                           the new G that follows a time base counts. A configuration packet
+                                           taken after a step-done beat may take effect before the beat is
+                                           acted on.
 Table load against a lookup                As for configuration and net change: a lookup sees the table
                                            either wholly before or wholly after the load.
 Cancel against an issue                    Never meet. Only events later than G are cancelled, and only
@@ -152,4 +163,5 @@ Capacity
 
 Each wheel bank holds 128 events. Events of net N use bank N[1:0]. An event later than G that finds no free
 record waits while its bank still holds an event at or before G. Otherwise it is dropped and reported by an
-overflow status beat. The insert queue of each bank holds 8 decided events.
+overflow status beat. The insert queue of each bank holds 8 decided events. A stalled egress stream holds up to
+five beats (its output register and a four-entry FIFO), and the record of an event dequeued into it is free.

@@ -67,8 +67,9 @@ later than G when (Tp - G) modulo 2^19 is between 1 and 2^18 - 1. An entry that 
 so a scrubber walks each pending bank as its lowest-priority requester. For each word it clears valid on both
 entries whose time is at or before G, keeping their values. It passes through the same read, forwarding and
 write stages as a decision. A pass covers the 128 words of all eight banks. The time limit is the granted time
-at the start of the last completed pass plus 2^17. Time never advances beyond it, so every valid entry's time
-lies within 2^17 + 2^16 of G and the comparison is exact.
+at the start of the last completed pass plus 2^17. After reset and after a time base the time limit is G + 2^17.
+Time never advances beyond it, so every valid entry's time lies within 2^17 + 2^16 of G and the comparison is
+exact.
 
 After reset the scrubber clears every pending entry to not valid and value 0, one word of each bank per cycle,
 for 128 cycles, while ingress, egress and ``ts_req`` are held low. Net values are then set by net-init packets.
@@ -93,12 +94,15 @@ change order.
 A wheel bank is ready for a decision of one of its two pending banks when its insert queue holds a credit for
 it (two for the high bank, since both can be granted in one cycle) and it offers a record, or when no record
 can come free: none is offered, free, being decided, coming back or due. A lone offer goes to the high bank
-only while no lane head waits for the low one. The grant rule reads this readiness across the die, so the bank
-decides it a cycle ahead from its next state, once for each pair of grants that the edge can bring, and
-registers the four results; the grants of the edge pick one in the next cycle, and the lone-offer case is
-completed there with that cycle's low request. The registered readiness equals the rule on the present state
-in every cycle. An assertion in the bank checks that in every bench run, and the case ready_rule_bad (make
-ready-rule-bad) shows it failing the bench on a bank that drops the lone-offer form.
+only while no lane head that the same-net rule lets go waits for the low one. A head held back by an older arc
+to its net does not count, since that arc may itself wait behind a head of the high bank. The grant rule reads
+this readiness across the die, so each wheel bank decides it a cycle ahead from its next state, once for each
+pair of grants that the edge can bring, and registers the four results. The grants of the edge pick one in the
+next cycle, and the grant rule in the crossbar completes the lone-offer case with that cycle's low request, so
+the request does not cross the die and back. The registered readiness equals the rule on the present state in
+every cycle. Assertions in the bank and in the crossbar check that in every bench run, and the case
+ready_rule_bad (make ready-rule-bad) shows them failing the bench on a readiness that drops the lone-offer form,
+once in the crossbar's completion and once in the bank.
 
 Rounds and time synchronization
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -117,14 +121,17 @@ marker and nothing is in flight:
 While ``ts_req`` is high both ingress streams are held not ready. A grant takes the smaller of the granted and
 the requested time, lowers ``ts_req`` and starts the next round. A time base packet sets G and the delay select,
 discards every held event, clears the valid bit of every pending entry (values kept) in 128 cycles with the
-streams held, and leaves the slice waiting for step-done at the new G.
+streams held, and leaves the slice waiting for step-done at the new G. Events and markers of the old G may still
+be sent after a time base is taken, until it takes effect, and beats already in an egress stream's output
+register or FIFO are sent after it.
 
 Configuration
 ^^^^^^^^^^^^^
 
 A configuration packet (fanout load, delay load, net init, time base) waits at the head of its stream until no
 arc is in flight and holds new net changes of both streams until it has taken effect. Table loads write the
-fanout or delay SRAM. A net init writes the pending entry (not valid, the given value) through the crossbar.
+fanout or delay SRAM. A net init writes the pending entry (not valid, the given value) through the crossbar
+and leaves a record already scheduled for the net in the wheel.
 
 Reset
 ^^^^^
@@ -343,24 +350,26 @@ pending read to decision            SRAM clock-to-output 240, return mux 60, wir
                                     19-bit compare 150, select 80, setup 30: 690 ps of 1,141 ps
 wheel dequeue                       SRAM output 240, next pointer mux 60, SRAM setup 55
 ingress and egress ports            420 ps outside, buffer 30, setup 20: 470 ps
-time sync ports                     590 ps outside into a register: 650 ps
+time sync ports                     590 ps outside, buffer 30, 32-bit compare 180, setup 20: 820 ps
 ==================================  ======================================================================
 
-Every output port is driven by a register. Input ports reach registers through a few gates at most: the
-stream data and ts_gnt_time are captured directly, and ts_gnt and the egress ready inputs select the next state
-of their registers.
+Every output port is driven by a register. The stream data are captured directly, and ts_gnt and the egress
+ready inputs select the next state of their registers through a few gates. ts_gnt_time is captured directly as
+the granted time and also passes the 32-bit grant compare (ts_gnt_time > G) into ``ts_req`` and the round
+state.
 
 Throughput
 ^^^^^^^^^^
 
 The reference workload has 2,048 nets, fanout counts from 1 to 8 with a mean near 3, targets uniform over all
-nets, delays of 1 to 32 units, three quarters of arcs inertial, and every egress stream always ready. The bench
-acts as cluster and time controller. The figure ``arcs_per_lane_cycle`` is the datapath's sustained decision
-rate. Each burst offers net changes at G on both streams back to back until at least 256 arcs have been
-accepted, followed at once by the step-done beats. The figure is the arcs of all bursts divided by LANES and
-by the cycles from each burst's first handshake to the rise of ``ts_req`` that follows it. The window ends
-after the last decision and the link, so it undercounts the rate slightly. Between bursts the wheel is drained
-over empty steps that are not counted. The goal is at least 0.75.
+nets, delays of 1 to 32 units, three quarters of arcs inertial, reject limits uniform from 0 to 12 units, and
+every egress stream always ready. The bench acts as cluster and time controller. The figure
+``arcs_per_lane_cycle`` is the datapath's sustained decision rate. Each burst offers net changes at G on both
+streams back to back until at least 256 arcs have been accepted, followed at once by the step-done beats. The
+figure is the arcs of all bursts divided by LANES and by the cycles from each burst's first handshake to the rise
+of ``ts_req`` that follows it. The window ends after the last decision and the link, so it undercounts the rate
+slightly. Between bursts the wheel is drained over empty steps that are not counted. The goal is at least 0.75.
+The slice is built and measured at LANES = 3. Other lane counts are not supported.
 
 Known limitations
 ^^^^^^^^^^^^^^^^^
