@@ -4,7 +4,7 @@ FORMAL_TIMEOUT ?= 1200
 FORMAL_CASES := m91_lane_compare m103_arc_compare m12_egress_gate
 FORMAL_OPEN := m2_request_bit m109_request_valid
 
-.PHONY: formal-mutants formal-mutants-bad formal-mutants-open
+.PHONY: formal-mutants formal-mutants-bad formal-mutants-open formal-lone-offer formal-lone-offer-bad
 
 # every case runs, one solver at a time, and any case not proved fails the target
 formal-mutants:
@@ -25,3 +25,12 @@ formal-mutants-open:
 	@status=0; for c in $(FORMAL_OPEN); do \
 	  FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) formal/mutants/prove formal/mutants/$$c $(FORMAL_DIR)/$$c || status=1; \
 	done; exit $$status
+
+# the crossbar's lone-offer rule at three and five lanes, and its failing case: a low request that reads the next
+# lane's bank bit
+formal-lone-offer:
+	FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) formal/lone_offer/run $(FORMAL_DIR)/lone_offer
+
+formal-lone-offer-bad:
+	FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) formal/lone_offer/run $(FORMAL_DIR)/lone_offer_bad tests/cases/formal_lone_offer_bad/wrong_lane.sed; \
+	  test $$? -eq 1
