@@ -504,12 +504,14 @@ module evq_wheel_bank
   assign free_low = lowest_set(free_view);
   assign free_high = highest_set(free_view);
 
-  // the low pending bank takes slot 0 first, and a lone offer goes high only while low has no request
+  // the low pending bank takes slot 0 first. A lone offer is shown to both sides, and the grant rule gives it to
+  // one of them: the high side is granted on it only while the crossbar's low request is clear, and the low side
+  // only while it is set, so the low request stays out of the bank's take and next-state logic
   always_comb begin
     offer_slot[0] = slot_valid[0] ? 1'b0 : 1'b1;
     offer_valid[0] = |slot_valid;
     offer_slot[1] = (&slot_valid) ? 1'b1 : (slot_valid[0] ? 1'b0 : 1'b1);
-    offer_valid[1] = (&slot_valid) || ((|slot_valid) && !low_request);
+    offer_valid[1] = |slot_valid;
     for (int side = 0; side < 2; side++) begin
       offer_record[side] = slot_record[offer_slot[side]];
       offer_gen[side] = slot_gen[offer_slot[side]];
@@ -606,7 +608,7 @@ module evq_wheel_bank
   logic [1:0] ready_rule;
 
   assign ready_rule[0] = (credit >= 4'd1) && (offer_valid[0] || !record_pending);
-  assign ready_rule[1] = (credit >= 4'd2) && (offer_valid[1] || !record_pending);
+  assign ready_rule[1] = (credit >= 4'd2) && ((&slot_valid) || ((|slot_valid) && !low_request) || !record_pending);
 
   // insert queue credits
   logic [1:0] unused_credit;
@@ -632,27 +634,22 @@ module evq_wheel_bank
   // registered readiness. The grant rule reads bank_ready across the die, so the rule above is decided a cycle
   // ahead from the next state, once for each grant pattern that this edge can bring (bit 0 the low pending bank,
   // bit 1 the high one), and the pattern granted picks the result. Banks deciding in the next cycle are the
-  // pattern, and results come back in the next cycle from the banks deciding now. The low request of this cycle
-  // picks between two forms computed for either value, since it comes from the lanes late. A lone offer goes
-  // high only while low has no request, which is known in the cycle itself, so the high side keeps both forms
+  // pattern, and results come back in the next cycle from the banks deciding now. A lone offer goes high only
+  // while low has no request, which is known in the cycle itself, so the high side keeps both forms
   logic due_valid_next;
   logic holds_due_next;
   logic [127:0] free_kept;
   logic free_next_any;
-  logic [1:0][1:0] offer_view;
-  logic [1:0][3:0][1:0] pattern_taken;
-  logic [1:0][3:0][1:0] pattern_fill;
-  logic [1:0][3:0][1:0] pattern_slots;
+  logic [3:0][1:0] pattern_taken;
+  logic [3:0][1:0] pattern_fill;
+  logic [3:0][1:0] pattern_slots;
   logic [3:0][3:0] pattern_credit;
-  logic [1:0][3:0] pattern_pending;
-  logic [1:0][3:0] ready_low_view;
-  logic [1:0][3:0] ready_high_both_view;
-  logic [1:0][3:0] ready_high_one_view;
+  logic [3:0] pattern_pending;
   logic [3:0] ready_low_next;
   logic [3:0] ready_high_both_next;
   logic [3:0] ready_high_one_next;
 
-  // the late inputs (SRAM read data, lane results, the low request) enter last
+  // the late inputs (SRAM read data, lane results) enter last
   always_comb begin
     due_valid_next = bucket_valid[granted_time[5:0]];
     if (walk_step && walk_in_window && (walk_bucket == granted_time[5:0])) begin
@@ -682,38 +679,26 @@ module evq_wheel_bank
     for (int pattern = 0; pattern < 4; pattern++) begin
       pattern_credit[pattern] = credit_base - 4'(pattern[0]) - 4'(pattern[1]);
     end
-    for (int request = 0; request < 2; request++) begin
-      offer_view[request][0] = |slot_valid;
-      offer_view[request][1] = (&slot_valid) || ((|slot_valid) && (request == 0));
-      for (int pattern = 0; pattern < 4; pattern++) begin
-        pattern_taken[request][pattern] = '0;
-        for (int side = 0; side < 2; side++) begin
-          if (pattern[side] && offer_view[request][side]) begin
-            pattern_taken[request][pattern][offer_slot[side]] = 1'b1;
-          end
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      pattern_taken[pattern] = '0;
+      for (int side = 0; side < 2; side++) begin
+        if (pattern[side] && offer_valid[side]) begin
+          pattern_taken[pattern][offer_slot[side]] = 1'b1;
         end
-        pattern_fill[request][pattern][0] = (!slot_valid[0] || pattern_taken[request][pattern][0]) && free_any;
-        pattern_fill[request][pattern][1] = (!slot_valid[1] || pattern_taken[request][pattern][1]) && free_any
-                                            && !(pattern_fill[request][pattern][0] && (free_low == free_high));
-        pattern_slots[request][pattern] = pattern_fill[request][pattern]
-                                          | (slot_valid & ~pattern_taken[request][pattern]);
-        pattern_pending[request][pattern] = (|pattern_slots[request][pattern]) || free_next_any || (pattern != 0)
-                                            || (|bank_deciding) || holds_due_next;
-        ready_low_view[request][pattern] = (pattern_credit[pattern] >= 4'd1)
-                                           && ((|pattern_slots[request][pattern])
-                                               || !pattern_pending[request][pattern]);
-        ready_high_both_view[request][pattern] = (pattern_credit[pattern] >= 4'd2)
-                                                 && ((&pattern_slots[request][pattern])
-                                                     || !pattern_pending[request][pattern]);
-        ready_high_one_view[request][pattern] = (pattern_credit[pattern] >= 4'd2)
-                                                && (|pattern_slots[request][pattern]);
       end
+      pattern_fill[pattern][0] = (!slot_valid[0] || pattern_taken[pattern][0]) && free_any;
+      pattern_fill[pattern][1] = (!slot_valid[1] || pattern_taken[pattern][1]) && free_any
+                                 && !(pattern_fill[pattern][0] && (free_low == free_high));
+      pattern_slots[pattern] = pattern_fill[pattern] | (slot_valid & ~pattern_taken[pattern]);
+      pattern_pending[pattern] = (|pattern_slots[pattern]) || free_next_any || (pattern != 0) || (|bank_deciding)
+                                 || holds_due_next;
+      ready_low_next[pattern] = (pattern_credit[pattern] >= 4'd1)
+                                && ((|pattern_slots[pattern]) || !pattern_pending[pattern]);
+      ready_high_both_next[pattern] = (pattern_credit[pattern] >= 4'd2)
+                                      && ((&pattern_slots[pattern]) || !pattern_pending[pattern]);
+      ready_high_one_next[pattern] = (pattern_credit[pattern] >= 4'd2) && (|pattern_slots[pattern]);
     end
   end
-
-  assign ready_low_next = low_request ? ready_low_view[1] : ready_low_view[0];
-  assign ready_high_both_next = low_request ? ready_high_both_view[1] : ready_high_both_view[0];
-  assign ready_high_one_next = low_request ? ready_high_one_view[1] : ready_high_one_view[0];
 
   logic [3:0] ready_low;
   logic [3:0] ready_high_both;
@@ -750,8 +735,8 @@ module evq_wheel_bank
   assign high_ready[0] = ready_high_both[grant_seen];
   assign high_ready[1] = ready_high_one[grant_seen];
 
-  // the registered form equals the rule in every cycle once a reset has acted (simulation check; synthesis and
-  // the formal cases read the RTL without assertions)
+  // the registered form equals the rule, and no record goes to both sides, in every cycle once a reset has acted
+  // (simulation check; synthesis and the formal cases read the RTL without assertions)
   logic rule_armed;
 
   initial rule_armed = 1'b0;
@@ -765,6 +750,7 @@ module evq_wheel_bank
   always @(posedge clk) begin
     if (rule_armed && !rst) begin
       assert (bank_ready == ready_rule);
+      assert (!(take[0] && take[1] && (offer_slot[0] == offer_slot[1])));
     end
   end
 
