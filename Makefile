@@ -366,9 +366,9 @@ reset-x-bad:
 ready-rule-bad:
 	tests/cases/ready_rule_bad/run $(CURDIR)/build/ready_rule_bad
 
-# the whole sign-off from the sources: the command, then the project's own checks, each run whatever the other
-# gives
-signoff: final views
+# the whole sign-off from the sources: the views and their checks, then the command and the project's own checks,
+# each run whatever the other gives
+signoff: final views views-check
 	@status=0; signoff run signoff/evq.toml -j $(THREADS) || status=1; scripts/own_checks || status=1; exit $$status
 
 clean:

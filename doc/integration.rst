@@ -44,15 +44,17 @@ evq.chains               the 16 scan chains traced in that netlist, with length,
 evq.lef                  the abstract from write_abstract_lef -bloat_occupied_layers
 pins.rst                 the pin table below (flow/pin_table.py)
 sdc/evq_MODE_CORNER.sdc  the constraints of mode func or shift at SS, TT or FF, standing alone
-lib/evq_CORNER.lib       timing model of mode func at SS, TT or FF (write_timing_model)
+lib/evq_CORNER.lib       timing model of mode func at SS, TT or FF (write_timing_model, fitted to flat
+                         timing)
 spef/evq_CORNER.spef     parasitics of the routed layout, extracted as sign-off extracts them
 =======================  ==============================================================================
 
 The parasitics are extracted with the platform's extraction rules, after the via resistances of the
 platform's RC settings (17.2 ohm on V1 to V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6) are set on the technology
 layers. The GDS of run 20 is byte for byte the one that sign-off of run 20 judged (SHA-256 b4097a5b...), and
-scripts/check_layers.py finds 0 shapes above M7 in it. ``make views-check`` reads each hand-off SDC alone in a
-fresh session, and ``make check-abstract`` checks the abstract (see Checks of the views).
+scripts/check_layers.py finds 0 shapes above M7 in it. ``make views-check`` times each hand-off SDC and each
+timing model against flat timing of the layout, and ``make check-abstract`` checks the abstract (see Checks of
+the views). ``make signoff`` writes the views and runs ``make views-check`` ahead of the sign-off command.
 
 Pins
 ----
@@ -126,22 +128,36 @@ variation is 5% early and late on cell and net delays, and 10% on the SRAM macro
 view only.
 
 The hand-off SDC of each mode and corner stands alone. Its delays are given against ``clk`` at its source, with
-the clock propagated, and take in the mean clock arrival at the registers measured on the routed layout at that
-corner. An input is launched outside that late, so its delay is the budget plus the arrival. An output is
-captured outside that late, so its delay is the budget less the arrival. Drivers, loads, uncertainty, derates,
-case analysis and the reset exceptions are carried over unchanged. The mean arrivals of run 20 are the same in
-both modes.
+the clock propagated. They take in the clock arrival of the reference register, the register nearest the mean
+arrival that the block's own constraints count from at that corner, measured on the routed layout with the
+driving cell on ``clk``. As in sign-off, a ``-max`` delay takes that register's late arrival and a ``-min``
+delay its early arrival. An input is launched outside that late, so its delay is the budget plus the arrival,
+and an output is captured outside that late, so its delay is the budget less the arrival. Drivers, loads,
+uncertainty, derates, case analysis and the reset exceptions are carried over unchanged. The arrivals are the
+same in both modes.
 
-======  =================  ===================  ===================  ======
-Corner  Mean arrival (ps)  Stream input (ps)    Stream output (ps)   Run
-======  =================  ===================  ===================  ======
-SS      312.9              732.9 / 312.9        107.1 / -312.9       run 20
-TT      233.8              653.8 / 233.8        186.2 / -233.8       run 20
-FF      192.6              612.6 / 192.6        227.4 / -192.6       run 20
-======  =================  ===================  ===================  ======
+======  =================  ==================  =================  ==================  ======
+Corner  Late arrival (ps)  Early arrival (ps)  Stream input (ps)  Stream output (ps)  Run
+======  =================  ==================  =================  ==================  ======
+SS      340.0              286.0               760.0 / 286.0      80.0 / -286.0       run 21
+TT      251.5              216.1               671.5 / 216.1      168.5 / -216.1      run 21
+FF      206.7              178.5               626.7 / 178.5      213.3 / -178.5      run 21
+======  =================  ==================  =================  ==================  ======
 
-The timing models are of mode func (``scan_en`` held at 0). They were written from the func SDC of their corner
-with the driving cell on ``clk`` left out, because write_timing_model counts that driver into every arc.
+The reference register of run 21 is ``g_wheel[0].u_wheel.g_queue[0].stored[14]`` at SS,
+``g_wheel[0].u_wheel.generation[10]`` at TT and ``g_wheel[1].u_wheel.generation[49]`` at FF.
+
+The timing models are of mode func (``scan_en`` held at 0). Each is written by write_timing_model from the func
+constraints of its corner without the driving cell on ``clk``, since write_timing_model would count that driver
+into every arc, and with the port delays counted from the reference register's clock pin, so that they take
+its arrival without the driver. write_timing_model sets the derates aside while it measures and gives each
+clocked output one delay for early and late paths, so the model as written reads more slack than flat timing
+(see Checks of the views). Each model is therefore fitted in a wrapper with the block's ports under the hand-off
+SDC of mode func at its corner, against flat timing of the layout under the same SDC. Each input's setup and
+hold values are moved by the slack that the model reads over flat timing at that edge, and each clocked
+output's delays are scaled to the late arrival of flat timing. Each clocked output also gets a second arc,
+scaled to the early arrival and marked ``min_delay_flag : true`` and ``sdf_cond : "early"``, so that OpenSTA
+keeps it apart from the first and takes the later arc on max paths and the earlier on min paths.
 
 Clock
 -----
@@ -297,41 +313,85 @@ unparsed line, a truncated file) and on no file, and expects each to fail with i
 abstract passes (497 signal pins in order, VDD and VSS with 25 M7 straps each, obstructions on M1 to M7), and
 ``make check-abstract-bad`` on copies of it ended with 12 of 12 cases as expected.
 
-``make views-check`` reads each hand-off SDC alone in a fresh session, with no sign-off helper loaded, and
-requires it to read without a warning and with a clean check_setup. It reports the worst slack overall and on
-the port paths, and its difference from the same slack under the block's own constraints. On the views of run
-20 every hand-off SDC read without a warning and with a clean check_setup. The differences for the port paths
-of mode func are below, in ps. Those of mode shift agree with them within 0.1 ps.
+``make views-check`` times each hand-off SDC and each timing model against flat timing of the layout under the
+block's own constraints, read as sign-off reads them. That is the database's netlist with the views' SPEF, the
+constraint files with the sign-off helper, propagated clocks, on-chip variation, recovery, removal and clock
+gating checks, and the SPEF read again after the constraints. For every signal port but ``clk`` and each edge
+at the port, the target takes the worst setup slack and the worst hold slack on both sides. A view fails where
+it reads more slack than flat timing by more than the tolerance of 0.1 ps, or times no path where flat timing
+has one. It may read less slack, and it may time a path that flat timing does not. The SDC check reads each
+hand-off SDC alone in a fresh session, with no sign-off helper loaded, and requires it to read without a warning
+and with a clean check_setup. The model check places each timing model in a wrapper with the block's ports and
+times it under the hand-off SDC of mode func at its corner. Each session writes a report in the views' reports
+folder with the largest difference for each kind of port, every port and edge that fails, and a verdict. The
+target fails unless every report is complete, holds no line that it cannot read, carries the tolerance of
+flow/views.mk and passes. ``make signoff`` runs it once the views are written.
 
-======  ============  ===========  =============  ============  ======
-Corner  Input setup   Input hold   Output setup   Output hold   Run
-======  ============  ===========  =============  ============  ======
-SS      +27.1         +26.8        -27.1          -26.8         run 20
-TT      +17.6         +17.7        -17.6          -17.7         run 20
-FF      +14.1         +14.1        -14.1          -14.0         run 20
-======  ============  ===========  =============  ============  ======
+The tolerance covers the rounding of the written values. Both sides are timed by the same OpenSTA on the same
+netlist and parasitics. The hand-off SDC carries its delays to 0.001 ps and the timing models their values to
+0.00001 ps, and each model is fitted at the drivers and loads of the hand-off SDC, where the check reads its
+load tables, so no error of the tables' interpolation remains between the two sides. On run 21 no difference
+exceeded 0.002 ps. The tolerance is the resolution of the figures in this manual and lies far below the
+block's margins (4.8 ps of setup and 6.4 ps of hold in run 20).
 
-A positive difference means the hand-off SDC reads more slack. The block's own constraints count from the
-register nearest the mean, taking that register's late arrival on max paths and its early arrival on min paths,
-while the hand-off SDC takes the mean itself. The hand-off SDC is therefore more optimistic than sign-off on
-input paths and more pessimistic on output paths, by about 7% to 9% of the mean clock latency (run 20). In
-mode shift the worst setup path is the reset bound, which moves by the same amount as the inputs. On run 20 the
-worst setup path of mode func under the block's own constraints is an input path at TT and FF, and a path from a
-pending SRAM's read data at SS. No worst hold path is an input path (flow/views.tcl). Under the hand-off SDC the
-worst setup slack therefore reads higher at TT and FF, by 16.5 ps and 14.1 ps, while the worst setup slack at SS
-and the worst hold slacks read the same.
+The figures below are of run 21, a build of commit 65b49cf, which holds the RTL and flow of run 20, by ``make
+signoff THREADS=8`` from an empty build/. Its views were written and checked from its final database by the
+flow described here. Each table gives the largest difference in ps, view less flat timing, over the ports of
+each kind and both edges, and a positive difference means that the view reads more slack. Reset bound is the
+path from ``rst_n`` under its ``set_max_delay``. The differences of the hand-off SDC are below.
 
-The same target places each timing model in a wrapper with the block's ports and times it under the constraints
-that it was written from, against flat timing of the netlist and SPEF under those constraints. The differences
-for run 20's models are below, in ps.
+======  ======  ===========  ==========  ============  ===========  ===========  ======
+Mode    Corner  Input setup  Input hold  Output setup  Output hold  Reset bound  Run
+======  ======  ===========  ==========  ============  ===========  ===========  ======
+func    SS      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
+func    TT      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
+func    FF      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
+shift   SS      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
+shift   TT      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
+shift   FF      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
+======  ======  ===========  ==========  ============  ===========  ===========  ======
 
-======  ============  ===========  =============  ============  ===========  ======
-Corner  Input setup   Input hold   Output setup   Output hold   Reset bound  Run
-======  ============  ===========  =============  ============  ===========  ======
-SS      +32.4         +18.7        -32.4          +33.7         +267.5       run 20
-TT      +23.8         +14.5        -25.1          +23.5         +210.4       run 20
-FF      +19.0         +12.4        -19.9          +16.8         +179.1       run 20
-======  ============  ===========  =============  ============  ===========  ======
+The differences of the fitted timing models are below.
+
+======  ===========  ==========  ============  ===========  ===========  ======
+Corner  Input setup  Input hold  Output setup  Output hold  Reset bound  Run
+======  ===========  ==========  ============  ===========  ===========  ======
+SS      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
+TT      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
+FF      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
+======  ===========  ==========  ============  ===========  ===========  ======
+
+The models as write_timing_model writes them read the differences below against flat timing under the hand-off
+SDC, which the fit removes. On the inputs they come from the derates that write_timing_model sets aside, on the
+outputs' hold from the one delay that it gives early and late paths, and on ``rst_n`` from the bound, which the
+model takes as a setup arc to ``clk``.
+
+======  ===========  ==========  ============  ===========  ===========  ======
+Corner  Input setup  Input hold  Output setup  Output hold  Reset bound  Run
+======  ===========  ==========  ============  ===========  ===========  ======
+SS      +34.9        +31.5       -7.3          +67.1        +268.0       run 21
+TT      +29.4        +18.5       -9.5          +48.4        +210.7       run 21
+FF      +24.5        +13.0       -8.9          +36.5        +179.1       run 21
+======  ===========  ==========  ============  ===========  ===========  ======
+
+Written from the hand-off SDC with the driving cell on ``clk`` kept, the model at SS read 78.9 ps more input
+setup slack and 110.3 ps more output hold slack than flat timing before the fit (run 21), since
+write_timing_model then counts the driver into every arc and the wrapper counts it again at the clock pin.
+
+``make views-check-bad`` (tests/cases/views_check_bad) runs both checks at SS on copies of the views with one
+fault each, beside links to the good views. One model has the setup values of one input lowered by 20 ps, and
+another has both delays of one clocked output raised by 20 ps after the early derate. One hand-off SDC has the
+``-max`` delay of ``ing0_data[5]`` lowered by 20 ps, and another the ``-min`` delay of ``egr1_data[7]`` raised
+by 20 ps. The remaining cases are a model cut in half, a table of flat slacks cut after 100 ports, and a model
+and an SDC that are missing. Each must end without a pass and with its own line in the log. On the views of run
+21 the target ended with 8 of 8 cases as expected, and each shifted port failed with a difference of
++20.0 ps.
+
+On run 21, ``make -j2 views views-check`` with one thread a session took 14.6 minutes. A session of flat
+timing under the block's own constraints took 2.1 to 2.3 minutes, an SDC check and the writing of a model 1.1
+to 1.4 minutes each, an extraction 1 minute, and a model's fit and its check 5 to 6 seconds each. ``make
+signoff`` runs the sessions one at a time, and on run 21 they add up to about 28 minutes. ``make
+views-check-bad`` took 2.8 minutes.
 
 Known limitations
 -----------------
@@ -354,18 +414,15 @@ Known limitations
   arrives 0.2 ps later at SS and less than 0.1 ps later at FF.
 - Register skew is 79.0 ps at SS (run 20), 20 ps over the target of 59 ps in the specification (Clocks, reset
   and test). It is the specification's own target and not a sign-off limit, and no path misses because of it.
-- The timing models of run 20 read more hold slack than flat timing on every port path (up to 33.7 ps at SS)
-  and more input setup slack (up to 32.4 ps), so hold at the block's ports must be judged flat, with the netlist
-  and SPEF. Under the constraints that the models were written from, flat timing reads -9.7 ps of output hold
-  at SS where the SS model reads +24.0 ps, so output hold judged on the model alone can pass where the layout
-  misses. Under the hand-off SDC, which keeps the driving cell on ``clk``, flat output hold at SS is +32.2 ps.
-  The bound on ``rst_n`` appears in the models as a setup arc to ``clk``, which does not describe its
+- The timing models are fitted at the drivers and loads of the hand-off SDC, with the clock propagated. At
+  another load an output's delays follow write_timing_model's load table, scaled, and an input's setup and hold
+  values do not depend on the driver's slew. With an ideal clock, OpenSTA also applies the models' clock tree
+  arcs on ``clk``, which keep write_timing_model's values.
+- The bound on ``rst_n`` appears in the models as a setup arc to ``clk``, which does not describe its
   asynchronous use.
 - The timing models cover mode func only. Timing in mode shift at the chip needs the netlist and its SPEF.
 - The SRAMs have a typical view only, so every SS and FF figure that involves them, the timing models included,
   rests on that view with a 10% derate.
-- The hand-off SDC takes the mean clock arrival, and reads port paths up to 27.2 ps apart from the block's own
-  constraints (run 20, Checks of the views).
 - OpenSTA passes no clock through an ICG whose SE is held at 1 while the library's gated clock arc carries its
   when condition, so in mode shift every gated register would lose its clock. The views are timed with copies
   of the sequential libraries without that condition, as sign-off times them. A chip that times mode shift with
@@ -388,8 +445,8 @@ Not checked
   equals a fresh write of the database. That sign-off ran the DRC deck on 92 of the die's 459 windows, and did
   not judge the 44,113 markers in 16 rules that stock blocks also break. Its LVS traced metal and vias to the
   cells' pins without extracting devices, and took the SRAMs as their LEF pins.
-- The cause of the timing models' differences from flat timing was not examined, nor whether the derates enter
-  their arcs.
+- The fitted timing models were timed by OpenSTA in OpenROAD only. No other timer has read them or their early
+  arcs.
 - No ATPG and no capture mode. The constraints define only modes func and shift.
 - Power and IR drop are estimates as stated under Power, and current density was not judged. The switching
   activity comes from a simulation without cell delays, so glitch power is left out.
