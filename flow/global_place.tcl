@@ -14,28 +14,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # CI places without the timing-driven passes, which take most of the stage's time
 set timing_driven [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
-
-# registers held at the places of a reference placement while the logic between them is placed
-set seeded {}
-if {[info exists ::env(GPL_SEED)] && $::env(GPL_SEED) ne ""} {
-  set block [ord::get_db_block]
-  set channel [open $::env(GPL_SEED)]
-  while {[gets $channel line] >= 0} {
-    lassign [split $line " "] name x y
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      lappend seeded $inst
-    }
-  }
-  close $channel
-  puts "global_place: seeded_registers [llength $seeded]"
-}
 global_placement {*}$timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
-foreach inst $seeded {
-  $inst setPlacementStatus PLACED
-}
 
 # chains are stitched by location once the flops have their places
 if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
