@@ -31,7 +31,11 @@ are of commit fc42a44. Run 19 is ``make signoff`` from an empty build/ in a clea
 acd3601, stopped in its repair stage at the end of the working session; its files up to the stitch equal
 run 15's byte for byte. Run 20 is ``make signoff`` from an empty build/ in a clean clone of commit 6372980 (8
 threads), which built every stage and passed sign-off and the own checks; its files up to the stitch equal run
-15's, and its route and VT rows are read as run 18's are.
+15's, and its route and VT rows are read as run 18's are. Run 21 is ``make signoff`` from an empty build/ in a
+clean clone of commit 65b49cf (the RTL and flow of run 20) on another machine, stopped after its views. Runs 22
+to 24 are ``make final`` of the repaired RTL, each stopped in its repair stage; run 23's placement was built
+again by run 24 in the same build/, so its instance count and area are not known. Run 24 is commit 8c42b58
+with the held-register placement of commit a70add2, which was reverted.
 
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================
 Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC    Instances  Cell area um2   Record
@@ -104,4 +108,16 @@ Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC
 20     6372980   VT ECO (own)      +4.8      0.0          +6.5     0         0      119,530    n/a             closure
 20     6372980   final (own)       +4.8      0.0          +6.5     0         0      119,530    n/a             closure
 20     6372980   sign-off          +4.8      0.0          +6.4     0         0      119,530    15,290          closure
+21     65b49cf   clock tree        -41.8     -7,230       +5.9     n/a       n/a    117,603    n/a             closure
+21     65b49cf   global route      -133.8    -21,968      -7.5     0         n/a    117,603    n/a             closure
+21     65b49cf   final (own)       +4.8      0.0          +6.5     0         0      119,530    n/a             closure
+22     3346cd1   placement         -64.4     -2,493       +10.1    n/a       n/a    106,796    14,240          closure
+22     3346cd1   clock tree        -132.1    -19,234      -25.4    n/a       n/a    116,400    n/a             closure
+22     3346cd1   global route      -263.7    -207,872     -57.2    0         n/a    116,400    n/a             closure
+23     8c42b58   placement         -80.0     -5,891       +10.2    n/a       n/a    n/a        n/a             closure
+23     8c42b58   clock tree        -100.7    -34,076      +4.8     n/a       n/a    116,343    n/a             closure
+23     8c42b58   global route      -249.4    -180,650     -49.6    0         n/a    116,343    n/a             closure
+24     a70add2   placement         -40.7     -598         +10.1    n/a       n/a    106,712    14,129          closure
+24     a70add2   clock tree        -90.4     -55,262      -0.7     n/a       n/a    117,761    n/a             closure
+24     a70add2   global route      -308.9    -278,667     -59.9    0         n/a    117,761    n/a             closure
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================
