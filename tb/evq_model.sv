@@ -17,6 +17,7 @@ package evq_model_pkg;
 
   typedef struct packed {
     bit value;
+    bit [31:0] time_value;
     bit [63:0] cycle;
   } due_t;
 
@@ -233,6 +234,7 @@ package evq_model_pkg;
     function void due_now(bit [10:0] net, bit value, longint cycle);
       due_t d;
       d.value = value;
+      d.time_value = granted;
       d.cycle = cycle;
       due_expect[net].push_back(d);
       due_left[net[1:0]]++;
@@ -338,10 +340,11 @@ package evq_model_pkg;
         decide((fanout_base[net] + i) % ARCS, value, cycle);
     endfunction
 
+    // due-now events decided ahead of a time base are still sent with the old G and stay expected
     function void time_base(bit [31:0] time_value, bit [1:0] select);
       for (int n = 0; n < NETS; n++) begin
-        if (record_expect[n].size() != 0 || due_expect[n].size() != 0)
-          error($sformatf("time base taken with events of net %0d outstanding", n));
+        if (record_expect[n].size() != 0)
+          error($sformatf("time base taken with records of net %0d outstanding", n));
         pending_valid[n] = 0;
       end
       for (int b = 0; b < STREAMS; b++)
@@ -413,12 +416,12 @@ package evq_model_pkg;
         error($sformatf("event of net %0d on stream %0d", net, stream));
         return;
       end
-      if (beat[31:0] != granted)
-        error($sformatf("event of net %0d value %0d at time %0d, granted time %0d", net, value, beat[31:0], granted));
       foreach (record_expect[net][i])
         if (record_expect[net][i] == value && found < 0)
           found = i;
       if (found >= 0) begin
+        if (beat[31:0] != granted)
+          error($sformatf("event of net %0d value %0d at time %0d, granted time %0d", net, value, beat[31:0], granted));
         record_expect[net].delete(found);
         records_left[stream]--;
         return;
@@ -429,6 +432,9 @@ package evq_model_pkg;
         return;
       end
       if (due_expect[net].size() != 0 && due_expect[net][0].value == value) begin
+        if (beat[31:0] != due_expect[net][0].time_value)
+          error($sformatf("event of net %0d value %0d at time %0d, decided at %0d", net, value, beat[31:0],
+                          due_expect[net][0].time_value));
         void'(due_expect[net].pop_front());
         due_left[stream]--;
         return;

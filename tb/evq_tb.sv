@@ -144,6 +144,7 @@ module evq_tb;
   bit virtual_marker = '0;
   int pairs_sent = '0;
   int done_taken [2] = '{default: '0};
+  longint done_edge = '0;
   int step_events = '0;
 
   // cluster
@@ -810,6 +811,8 @@ module evq_tb;
     end
     if (!data_beat && d[63:61] == 3'd5 && b.kind == BEAT_DONE && d[31:0] == model.granted)
       done_taken[stream]++;
+    if (!data_beat && d[63:61] == 3'd5)
+      done_edge = edge_index;
     model.ingest(stream, d, edge_index);
     if (data_beat && model.data_left[stream] == 0 && model.header[stream][63:61] == 3'd1)
       fanout_queued[model.header[stream][8:0]][stream]--;
@@ -830,7 +833,9 @@ module evq_tb;
         if (req_prev)
           fail($sformatf("event on stream %0d while ts_req is high", k));
         model.check_event(k, d);
-        event_after_marker[k] = 1;
+        // a due-now event decided ahead of a time base may leave after it, with the old G and outside the new rounds
+        if (d[31:0] == model.granted)
+          event_after_marker[k] = 1;
         step_events++;
         if (int'(d[60:50]) == probe_zero_target && probe_zero_edge > 0) begin
           latency_direct = int'(valid_start[k] - probe_zero_edge);
@@ -2179,6 +2184,383 @@ module evq_tb;
     background(8);
   endtask
 
+  // The hang cases below end each form on the rise of ts_req. It must come within HANG_BOUND cycles of the later of
+  // the form's first offer and its last step-done handshake, which covers the decisions of 64 net changes or one
+  // clear of 128 cycles with room to spare. A slice that misses it is reported and reset, so the next form still
+  // runs. A request that does come must also follow the last step-done handshake within gap cycles.
+  localparam int HANG_BOUND = 400;
+  localparam int CLEAR_CYCLES = 128;
+
+  task automatic expect_request(string name, longint start, int gap, bit [31:0] expected, output bit risen);
+    longint seen = req_rise_edge;
+    risen = 0;
+    while (req_rise_edge == seen) begin
+      if (cycle - (done_edge > start ? done_edge : start) > HANG_BOUND) begin
+        fail($sformatf("%s: ts_req still low %0d cycles after the first offer or the last step-done beat (ready %0d %0d, valid %0d %0d, beats queued %0d %0d)",
+                       name, HANG_BOUND, ing_ready[0], ing_ready[1], ing_valid[0], ing_valid[1], send_q[0].size(),
+                       send_q[1].size()));
+        apply_reset(12, 0);
+        return;
+      end
+      tick();
+    end
+    risen = 1;
+    $display("%s: ts_req %0d cycles after the last step-done beat, time %0d", name, req_rise_edge - done_edge,
+             requested);
+    if (req_rise_edge - done_edge > gap)
+      fail($sformatf("%s: ts_req rose %0d cycles after the last step-done beat, at most %0d", name,
+                     req_rise_edge - done_edge, gap));
+    if (requested != expected)
+      fail($sformatf("%s: ts_req_time %0d, expected %0d", name, requested, expected));
+  endtask
+
+  // lone offer: wheel bank 0 keeps one or two free records while arcs to its pending banks 0 and 4 meet in the lanes
+  localparam int LONE_DELAY = 2900;
+  localparam int LONE_G = 103;
+  localparam int LONE_DROP = 1600;
+  localparam int LONE_DUE = 1616;
+  localparam int LONE_NET = 1632;
+  localparam int LONE_MIX = 1637;
+  localparam int LONE_TARGET = 1408;
+
+  // The step-done beats are taken while arcs of the last net changes still wait in the range queue and the lanes,
+  // and with a single free record wheel bank 0 decides one of them every two or three cycles.
+  localparam int LONE_GAP = 120;
+
+  // even sources reach pending bank 0 and odd ones pending bank 4
+  function automatic int lone_target(int j);
+    return 8 * (160 + j) + 4 * (j % 2);
+  endfunction
+
+  task automatic lone_offer_tables();
+    int delays [5] = '{10, 30, 31, 32, 33};
+    for (int j = 0; j < 8; j++) begin
+      set_fanout(0, RESERVED_NET + j, 16, 16 * j);
+      for (int i = 0; i < 16; i++)
+        set_arc(j % 2, 16 * j + i, 4 * (16 * j + i), 0, LONE_DELAY, LONE_DELAY, 0);
+    end
+    for (int j = 0; j < 16; j++) begin
+      chain(word_stream(LONE_DROP + j), LONE_DROP + j, RESERVED_ARC + j, lone_target(j), 0, 7 + j, 7 + j, 0);
+      chain(word_stream(LONE_DUE + j), LONE_DUE + j, RESERVED_ARC + 16 + j, lone_target(j), 0, 0, 0, 0);
+    end
+    for (int k = 0; k < 5; k++)
+      chain(word_stream(LONE_NET + k), LONE_NET + k, RESERVED_ARC + 32 + k, LONE_TARGET, 0, delays[k], delays[k], 0);
+    for (int k = 0; k < 2; k++) begin
+      set_fanout(word_stream(LONE_MIX + k), LONE_MIX + k, 5, RESERVED_ARC + 40 + 8 * k);
+      for (int i = 0; i < 5; i++)
+        set_arc(word_stream(LONE_MIX + k), RESERVED_ARC + 40 + 8 * k + i, i < 3 ? lone_target((i + 1) % 3) : LONE_TARGET,
+                0, k == 0 ? 20 + i : 0, k == 0 ? 20 + i : 0, 0);
+    end
+    wait_quiet();
+  endtask
+
+  // Drops on both streams, with sources picked at random and taken back to back. Form 1 repeats the targets'
+  // values, form 2 sends zero-delay arcs with random values, and form 3 adds one net of pending bank 0 that takes
+  // the last two records and then overflows four times.
+  function automatic void lone_offer_stimulus(int form, longint not_before);
+    for (int i = 0; i < (form == 3 ? 40 : 64); i++) begin
+      int j = rnd(0, 15);
+      if (form == 3 && i % 8 == 3 && i < 32)
+        push(0, net_change_beat(LONE_NET + 1 + i / 8, 1, model.granted), 1'b1, BEAT_PLAIN, not_before);
+      else if (form == 2)
+        push(j % 2, net_change_beat(LONE_DUE + j, 1'(rnd(0, 1)), model.granted), 1'b1, BEAT_PLAIN, not_before);
+      else
+        push(j % 2, net_change_beat(LONE_DROP + j, 0, model.granted), 1'b1, BEAT_PLAIN, not_before);
+    end
+  endfunction
+
+  // With dealt set, one net change first puts five arcs alone in the lanes, dealt in turn: one to bank 4, two to
+  // bank 0, and two to one net of bank 0. The younger of these lands at a lane head behind the first arc to bank 0,
+  // while the older one waits behind the arc to bank 4, which needs the lone offer. Form 3 always starts so, after
+  // one of the two free records has gone to the same net, and there the older arc takes the last record.
+  task automatic lone_offer(int form, bit dealt);
+    string name = $sformatf("lone offer %0d", form);
+    int records = form == 3 ? 126 : 127;
+    int events;
+    int dues;
+    int statuses;
+    int overflows;
+    longint start;
+    bit risen;
+    if (dealt)
+      name = {name, " dealt"};
+    apply_reset(12, 0);
+    set_fanout(0, RESERVED_NET + 7, records - 112, 112);
+    wait_quiet();
+    for (int j = 0; j < 8; j++)
+      send_net_change(j % 2, RESERVED_NET + j, 1, model.granted);
+    release_step();
+    wait_request();
+    if (model.held_count(0) != records || requested != LONE_DELAY)
+      fail($sformatf("%s: fill left %0d records in bank 0 and requests %0d", name, model.held_count(0), requested));
+    grant_now(LONE_G);
+    wait_reply_phase();
+
+    events = model.issued_count;
+    dues = model.due_count;
+    statuses = status_count;
+    overflows = model.overflow_count;
+    model.overflow_allowed = form == 3;
+    start = cycle;
+    if (form == 3)
+      send_net_change(0, LONE_NET, 1, model.granted);
+    if (dealt)
+      push(0, net_change_beat(form == 2 ? LONE_MIX + 1 : LONE_MIX, form == 2, model.granted), 1'b1, BEAT_PLAIN,
+           start + 10);
+    lone_offer_stimulus(form, dealt ? start + 20 : start);
+    release_step();
+    expect_request(name, start, LONE_GAP, form == 3 ? LONE_G + 10 : LONE_DELAY, risen);
+    model.overflow_allowed = 0;
+    if (!risen)
+      return;
+
+    case (form)
+      1: if (model.issued_count != events || status_count != statuses || model.held_count(0) != 127)
+        fail($sformatf("%s: %0d events, %0d status beats, %0d records, expected none, none and 127", name,
+                       model.issued_count - events, status_count - statuses, model.held_count(0)));
+      2: if (model.due_count == dues || model.issued_count - events != model.due_count - dues ||
+             status_count != statuses)
+        fail($sformatf("%s: %0d events for %0d due-now decisions, %0d status beats", name,
+                       model.issued_count - events, model.due_count - dues, status_count - statuses));
+      default: if (model.overflow_count - overflows != 4 || status_count - statuses != 4 ||
+                   model.issued_count != events || model.held_count(0) != 128)
+        fail($sformatf("%s: %0d overflows, %0d status beats, %0d events, %0d records, expected 4, 4, 0 and 128", name,
+                       model.overflow_count - overflows, status_count - statuses, model.issued_count - events,
+                       model.held_count(0)));
+    endcase
+  endtask
+
+  task automatic test_lone_offer();
+    boot(12, 1, 0, 24, 10, 2, 60);
+    lone_offer_tables();
+    for (int form = 1; form <= 3; form++)
+      for (int dealt = form == 3; dealt < 2; dealt++)
+        lone_offer(form, 1'(dealt));
+  endtask
+
+  // step-done against time bases
+  localparam int ORDER_SOURCE = RESERVED_NET + 8;
+  localparam int ORDER_GAP = 12;
+
+  task automatic open_round(bit [31:0] g);
+    release_step();
+    wait_request();
+    grant_now(g);
+    wait_reply_phase();
+  endtask
+
+  task automatic wait_ready(int stream, bit level);
+    longint start = cycle;
+    while (ing_ready[stream] != level) begin
+      if (cycle - start > 2000) begin
+        fail($sformatf("ingress ready %0d never went %0d", stream, level));
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  // step-done for the new G right behind a time base on stream 0, then on stream 1 after the clear
+  task automatic done_behind_time_base();
+    bit [31:0] g;
+    bit risen;
+    open_round(model.granted + 100);
+    g = model.granted + 975;
+    send_time_base(0, g, 2'd1);
+    send_step_done(0, g);
+    wait_ready(1, 0);
+    wait_ready(1, 1);
+    send_step_done(1, g);
+    expect_request("time base A", cycle, ORDER_GAP, g + 32'(LIMIT_SPAN), risen);
+  endtask
+
+  // a time base on stream 0 and step-done for its time on stream 1 taken in one cycle, so the time base is older
+  task automatic done_beside_time_base();
+    bit [31:0] g;
+    bit risen;
+    longint start;
+    int low_run = 0;
+    open_round(model.granted + 100);
+    g = model.granted + 950;
+    start = cycle;
+    send_time_base(0, g, 2'd1);
+    send_step_done(1, g);
+
+    // the held beat toggles ready for a cycle or two, so the clear is the first long stretch of ready low
+    while (low_run < 16) begin
+      if (cycle - start > 2000) begin
+        fail("time base E: the clear did not start");
+        return;
+      end
+      low_run = ing_ready[0] ? 0 : low_run + 1;
+      tick();
+    end
+    wait_ready(0, 1);
+    send_step_done(0, g);
+    expect_request("time base E", cycle, ORDER_GAP, g + 32'(LIMIT_SPAN), risen);
+  endtask
+
+  // a second time base on stream 1 sent during the first one's clear, and step-done for its time on stream 0 a
+  // cycle after the second is taken
+  task automatic done_after_waiting_time_base();
+    bit [31:0] first;
+    bit [31:0] second;
+    bit risen;
+    longint taken;
+    open_round(model.granted + 100);
+    first = model.granted + 1000;
+    second = first + 555;
+    send_time_base(1, first, 2'd1);
+    wait_ready(0, 0);
+    taken = beat_count[1];
+    send_time_base(1, second, 2'd1);
+    while (beat_count[1] == taken)
+      tick();
+    send_step_done(0, second);
+    wait_ready(0, 1);
+    ticks(200);
+    send_step_done(1, second);
+    expect_request("time base F", cycle, ORDER_GAP, second + 32'(LIMIT_SPAN), risen);
+  endtask
+
+  // 31 zero-delay arcs to wheel bank 2 wait behind a stalled egress 2 while a time base and, spacing cycles after
+  // it, step-done for its time follow on the same stream
+  task automatic done_behind_waiting_time_base(int spacing);
+    int stream = spacing % 2;
+    longint start;
+    longint taken;
+    bit [31:0] g;
+    bit risen;
+    open_round(model.granted + 100);
+    g = model.granted + 1000;
+    ready_percent[2] = 0;
+    start = cycle;
+    taken = beat_count[stream];
+    send_net_change(stream, ORDER_SOURCE, toward(1282), model.granted);
+    send_time_base(stream, g, 2'd1);
+    while (beat_count[stream] < taken + 2)
+      tick();
+    send_step_done(stream, g, BEAT_DONE, cycle + spacing);
+    while (cycle < start + 100)
+      tick();
+    ready_percent[2] = 100;
+    wait_ready(1 - stream, 0);
+    wait_ready(1 - stream, 1);
+    send_step_done(1 - stream, g);
+    expect_request($sformatf("time base B spacing %0d", spacing), cycle, ORDER_GAP, g + 32'(LIMIT_SPAN), risen);
+  endtask
+
+  // two time bases on stream 0, the second gap cycles after the first is taken, and step-done for the second on
+  // both streams from the first clear on. With in_flight set the first waits for arcs as above.
+  task automatic time_base_pair(int gap, bit in_flight);
+    longint start = cycle;
+    longint taken;
+    bit [31:0] first;
+    bit [31:0] second;
+    bit risen;
+    string name;
+    open_round(model.granted + 100);
+    first = model.granted + 1000;
+    second = first + 777;
+    taken = beat_count[0];
+    if (in_flight) begin
+      ready_percent[2] = 0;
+      start = cycle;
+      send_net_change(0, ORDER_SOURCE, toward(1282), model.granted);
+      taken++;
+    end
+    send_time_base(0, first, 2'd1);
+    while (beat_count[0] <= taken)
+      tick();
+    push(0, {3'd4, 27'd0, 2'd1, second}, 1'b1, BEAT_PLAIN, cycle + gap + 1);
+    if (in_flight) begin
+      while (cycle < start + 100)
+        tick();
+      ready_percent[2] = 100;
+    end
+    wait_ready(1, 0);
+    send_step_done(0, second);
+    send_step_done(1, second);
+    name = $sformatf("time base C gap %0d", gap);
+    if (in_flight)
+      name = {name, " behind arcs"};
+    expect_request(name, cycle, CLEAR_CYCLES + ORDER_GAP, second + 32'(LIMIT_SPAN), risen);
+  endtask
+
+  // a second time base on stream 0 and step-done for it on stream 1 wait through the first clear and are taken in
+  // one edge as it ends, before the time base reaches the configuration unit
+  task automatic time_base_in_clear();
+    bit [31:0] first;
+    bit [31:0] second;
+    bit risen;
+    open_round(model.granted + 100);
+    first = model.granted + 1000;
+    second = first + 777;
+    send_time_base(0, first, 2'd1);
+    wait_ready(1, 0);
+    send_time_base(0, second, 2'd1);
+    send_step_done(1, second);
+    wait_ready(1, 1);
+    ticks(200);
+    send_step_done(0, second);
+    expect_request("time base D", cycle, ORDER_GAP, second + 32'(LIMIT_SPAN), risen);
+  endtask
+
+  // Arcs to wheel bank 2 wait behind a stalled egress 2 until the range queue is full, so the last of seven net
+  // changes waits at the head of stream 0 with a time base and step-done behind it. Step-done on stream 1 is
+  // taken after the time base, while two beats of stream 0 are older and the first is a net change.
+  task automatic time_base_behind_waiting_change();
+    longint start;
+    longint taken;
+    bit [31:0] g;
+    bit risen;
+    open_round(model.granted + 100);
+    g = model.granted + 1000;
+    ready_percent[2] = 0;
+    start = cycle;
+    taken = beat_count[0];
+    for (int k = 0; k < 7; k++)
+      send_net_change(0, ORDER_SOURCE, toward(1282), model.granted);
+    send_time_base(0, g, 2'd1);
+    send_step_done(0, g);
+    while (beat_count[0] < taken + 8)
+      tick();
+    send_step_done(1, g);
+    while (cycle < start + 100)
+      tick();
+    ready_percent[2] = 100;
+    expect_request("time base B behind a waiting net change", cycle, CLEAR_CYCLES + ORDER_GAP, g + 32'(LIMIT_SPAN),
+                   risen);
+  endtask
+
+  // the case of a step-done beat taken after a time base that waits behind a net change, alone: it hangs the
+  // slice, and the cause is not known yet
+  task automatic test_step_done_behind_change();
+    boot(12, 1, 0, 24, 10, 2, 60);
+    set_fanout(0, ORDER_SOURCE, 31, RESERVED_ARC + 64);
+    for (int i = 0; i < 31; i++)
+      set_arc(i % 2, RESERVED_ARC + 64 + i, 1282 + 4 * i, 0, 0, 0, 0);
+    wait_quiet();
+    time_base_behind_waiting_change();
+  endtask
+
+  task automatic test_step_done_order();
+    boot(12, 1, 0, 24, 10, 2, 60);
+    set_fanout(0, ORDER_SOURCE, 31, RESERVED_ARC + 64);
+    for (int i = 0; i < 31; i++)
+      set_arc(i % 2, RESERVED_ARC + 64 + i, 1282 + 4 * i, 0, 0, 0, 0);
+    wait_quiet();
+    done_behind_time_base();
+    done_beside_time_base();
+    for (int spacing = 1; spacing <= 7; spacing++)
+      done_behind_waiting_time_base(spacing);
+    for (int gap = 0; gap < 4; gap++)
+      time_base_pair(gap, 0);
+    time_base_pair(4, 1);
+    time_base_in_clear();
+    done_after_waiting_time_base();
+  endtask
+
   task automatic traffic_settings();
     reply_percent = 30;
     round_stim_max = 6;
@@ -2360,13 +2742,24 @@ module evq_tb;
       "transport": test_transport();
       "backpressure": test_backpressure();
       "long_wait": test_long_wait();
-      "timesync": test_timesync();
-      "farlist_overflow": test_farlist_overflow();
+      "timesync": begin
+        test_timesync();
+        defaults();
+        test_step_done_order();
+      end
+      "farlist_overflow": begin
+        test_farlist_overflow();
+        defaults();
+        test_lone_offer();
+      end
       "reset_mid": test_reset(0);
       "reset_min": test_reset(1);
       "random": test_random();
       "rotation": test_rotation();
       "give_back": test_give_back();
+      "lone_offer": test_lone_offer();
+      "step_done_order": test_step_done_order();
+      "step_done_behind_change": test_step_done_behind_change();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
