@@ -416,7 +416,8 @@ test=timesync,seed=7            mixed and stray grants, the idle time limit, qui
                                 due_now_behind_record, early_step_done, bucket_walk, time_base_behind_done,
                                 time_wrap, then step_done_order (also ``+test=step_done_order``): step-done
                                 beats behind a time base, beside it, behind one that waits for arcs, behind
-                                two, and behind one sent during another's clear
+                                two, behind one sent during another's clear, and behind one that waits
+                                behind a net change (also ``+test=step_done_behind_change``)
 test=farlist_overflow,seed=8    far delays, a full bank with and without records at G, far-list churn,
                                 far_walk_beside_buckets, give_back_full_bank (also ``+test=give_back``), then
                                 lone_offer (also ``+test=lone_offer``): a bank with one or two free records
@@ -460,11 +461,12 @@ The draw follows the RTL's text, so the registered readiness in the wheel bank r
 rotation) and 109 (bank 3 left out of the ``ts_req`` check) of the earlier draw are no longer drawn, and their
 cases, lane_rotation and time_wrap, stay in the bench. The first draw after the readiness change held a survivor
 in that logic (the offer term of the low side's readiness stuck at 0, which delays grants by a cycle), and
-low_bank_burst was written for it. The draw after the lone-offer and step-done repairs holds mutant 92, in stream
-0's step-done hold. Mutants of the sign-off draw that no bench run catches are answered by a bench case or by an
-equivalence proof of the mutated RTL against the original (``make formal-mutant-NAME``, with NAME the folder under
-formal/mutants). A proof starts from all registers at zero, with ``scan_en`` low and the unit's inputs changing
-only at the rising edge, and cuts the SRAM arrays so that both sides read the same free word.
+low_bank_burst was written for it. The draw after the lone-offer and step-done repairs held mutant 92, in stream
+0's step-done hold, which the case of a step-done beat behind a time base waiting behind a net change now catches.
+Mutants of the sign-off draw that no bench run catches are answered by a bench case or by an equivalence proof of
+the mutated RTL against the original (``make formal-mutant-NAME``, with NAME the folder under formal/mutants). A
+proof starts from all registers at zero, with ``scan_en`` low and the unit's inputs changing only at the rising
+edge, and cuts the SRAM arrays so that both sides read the same free word.
 
 ======  ====================================  ======================================================================
 Mutant  Change                                Answer
@@ -505,14 +507,6 @@ Mutant  Change                                Answer
                                               original bank proves that the event never happens.
 91      sign test of the lane age compare     proved (m91_lane_compare)
         stuck at 0
-92      stream 0's step-done hold tests for   open. The term holds a step-done beat of stream 0 while stream 1's
-        no older beat of stream 1 in place    head is a configuration beat taken before it. The configuration unit
-        of one                                leaves idle in the cycle after any configuration beat heads a stream,
-                                              so, by reading its RTL, only a cycle in which the unit turns idle
-                                              reaches the term, with a configuration beat taken on stream 1 while
-                                              the unit was busy and the step-done beat taken on stream 0 after it.
-                                              No bench case builds that cycle. The case time base E of
-                                              test=timesync reaches the same term of stream 1.
 103     nonzero test of the lane age          proved (m103_arc_compare)
         compare stuck at 1
 ======  ====================================  ======================================================================

@@ -2506,10 +2506,11 @@ module evq_tb;
     expect_request("time base D", cycle, ORDER_GAP, second + 32'(LIMIT_SPAN), risen);
   endtask
 
-  // Arcs to wheel bank 2 wait behind a stalled egress 2 until the range queue is full, so the last of seven net
-  // changes waits at the head of stream 0 with a time base and step-done behind it. Step-done on stream 1 is
-  // taken after the time base, while two beats of stream 0 are older and the first is a net change.
-  task automatic time_base_behind_waiting_change();
+  // Arcs to wheel bank 2 wait behind a stalled egress 2 until the range queue is full, so the last of five net
+  // changes waits at the head of its stream with a time base and step-done behind it. Step-done on the other stream
+  // is taken after the time base, while two beats are older and the first is a net change. Once that net change
+  // leaves, the time base heads its stream for a cycle before the configuration unit turns busy.
+  task automatic time_base_behind_waiting_change(int stream);
     longint start;
     longint taken;
     bit [31:0] g;
@@ -2518,30 +2519,34 @@ module evq_tb;
     g = model.granted + 1000;
     ready_percent[2] = 0;
     start = cycle;
-    taken = beat_count[0];
-    for (int k = 0; k < 7; k++)
-      send_net_change(0, ORDER_SOURCE, toward(1282), model.granted);
-    send_time_base(0, g, 2'd1);
-    send_step_done(0, g);
-    while (beat_count[0] < taken + 8)
+    taken = beat_count[stream];
+    for (int k = 0; k < 5; k++)
+      send_net_change(stream, ORDER_SOURCE, toward(1282), model.granted);
+    send_time_base(stream, g, 2'd1);
+    send_step_done(stream, g);
+    while (beat_count[stream] < taken + 6 && cycle < start + 100)
       tick();
-    send_step_done(1, g);
+    if (beat_count[stream] < taken + 6)
+      fail("time base behind a waiting net change: the time base was not taken while the arcs waited");
+    send_step_done(1 - stream, g);
     while (cycle < start + 100)
       tick();
     ready_percent[2] = 100;
-    expect_request("time base B behind a waiting net change", cycle, CLEAR_CYCLES + ORDER_GAP, g + 32'(LIMIT_SPAN),
-                   risen);
+
+    // the last step-done beat is taken as the time base leaves, ahead of the decisions of most arcs and the clear
+    expect_request($sformatf("time base B behind a waiting net change on stream %0d", stream), cycle, HANG_BOUND,
+                   g + 32'(LIMIT_SPAN), risen);
   endtask
 
-  // the case of a step-done beat taken after a time base that waits behind a net change, alone: it hangs the
-  // slice, and the cause is not known yet
+  // the case of a step-done beat taken after a time base that waits behind a net change, alone
   task automatic test_step_done_behind_change();
     boot(12, 1, 0, 24, 10, 2, 60);
     set_fanout(0, ORDER_SOURCE, 31, RESERVED_ARC + 64);
     for (int i = 0; i < 31; i++)
       set_arc(i % 2, RESERVED_ARC + 64 + i, 1282 + 4 * i, 0, 0, 0, 0);
     wait_quiet();
-    time_base_behind_waiting_change();
+    time_base_behind_waiting_change(0);
+    time_base_behind_waiting_change(1);
   endtask
 
   task automatic test_step_done_order();
@@ -2559,6 +2564,8 @@ module evq_tb;
     time_base_pair(4, 1);
     time_base_in_clear();
     done_after_waiting_time_base();
+    time_base_behind_waiting_change(0);
+    time_base_behind_waiting_change(1);
   endtask
 
   task automatic traffic_settings();
