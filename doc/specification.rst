@@ -93,16 +93,18 @@ change order.
 
 A wheel bank is ready for a decision of one of its two pending banks when its insert queue holds a credit for it
 (two for the high bank, since both can be granted in one cycle) and it offers a record, or when no record can come
-free: none is offered, free, being decided, coming back or due. A lone offer goes to the high bank only while no
-lane head that the same-net rule lets go waits for the low one. A head held back by an older arc to its net does
-not count, since that arc may itself wait behind a head of the high bank. The grant rule reads this readiness
-across the die, so each wheel bank decides it a cycle ahead from its next state, once for each pair of grants that
-the edge can bring, and registers the four results. The grants of the edge pick one in the next cycle. The bank
-shows a lone offer to both pending banks, and the grant rule in the crossbar completes the lone-offer case with
-that cycle's low request, so that only one side is granted on it and the request stays out of the bank. The
-registered readiness equals the rule on the present state in every cycle. Assertions in the bank and in the
-crossbar check that in every bench run, and the case ready_rule_bad (make ready-rule-bad) shows them failing the
-bench on a readiness that drops the lone-offer form, once in the crossbar's completion and once in the bank.
+free: none is offered, free, being decided, coming back or due. When the bank holds only one offer, it goes to the
+low bank if in the cycle before a lane head that the same-net rule lets go waited for the low bank, and to the high
+bank otherwise. A head held back by an older arc to its net does not count, since that arc may itself wait behind
+a head of the high bank. The crossbar forms this low request, and the bank registers it, so a lone offer is shown
+to one side only and the request stays out of the grant path. A head of the low bank that has just come up waits
+one cycle for its request to be registered, and a lone offer stays on the low side for one cycle after the last
+such head is granted. The grant rule reads the readiness across the die, so each wheel bank decides it a cycle
+ahead from its next state, once for each pair of grants that the edge can bring and for either value of the low
+request, and registers the results. The crossbar's request picks between the two values at the registers, and the
+grants of the edge pick one of the four results in the next cycle. The registered readiness equals the rule on the
+present state in every cycle. An assertion in the bank checks that in every bench run, and the case ready_rule_bad
+(make ready-rule-bad) shows it failing the bench on a readiness that keeps a lone offer from either side.
 
 Rounds and time synchronization
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -177,7 +177,6 @@ module evq
 
   // pending banks
   logic [PENDING_BANKS-1:0] bank_ready;
-  logic [WHEEL_BANKS-1:0][1:0] high_ready;
   logic [PENDING_BANKS-1:0] bank_offer_valid;
   logic [PENDING_BANKS-1:0][RECORD_BITS-1:0] bank_offer_record;
   logic [PENDING_BANKS-1:0][GEN_BITS-1:0] bank_offer_gen;
@@ -216,7 +215,6 @@ module evq
     .result_write(result_write),
     .result_entry(result_entry),
     .bank_ready(bank_ready),
-    .high_ready(high_ready),
     .bank_offer_valid(bank_offer_valid),
     .bank_offer_record(bank_offer_record),
     .bank_offer_gen(bank_offer_gen),
@@ -280,7 +278,6 @@ module evq
       .bank_grant({bank_grant[bank+4], bank_grant[bank]}),
       .bank_deciding({bank_deciding[bank+4], bank_deciding[bank]}),
       .bank_ready({bank_ready[bank+4], bank_ready[bank]}),
-      .high_ready(high_ready[bank]),
       .offer_valid({bank_offer_valid[bank+4], bank_offer_valid[bank]}),
       .offer_record({bank_offer_record[bank+4], bank_offer_record[bank]}),
       .offer_gen({bank_offer_gen[bank+4], bank_offer_gen[bank]}),

@@ -29,7 +29,6 @@ module evq_crossbar
   input  logic [LANES-1:0][31:0] result_entry,
 
   input  logic [PENDING_BANKS-1:0] bank_ready,
-  input  logic [WHEEL_BANKS-1:0][1:0] high_ready,
   input  logic [PENDING_BANKS-1:0] bank_offer_valid,
   input  logic [PENDING_BANKS-1:0][RECORD_BITS-1:0] bank_offer_record,
   input  logic [PENDING_BANKS-1:0][GEN_BITS-1:0] bank_offer_gen,
@@ -74,7 +73,6 @@ module evq_crossbar
   logic [LANES-1:0][2:0] head_bank;
   logic [LANES-1:0] blocked;
   logic [LANES-1:0] request;
-  logic [PENDING_BANKS-1:0] ready_view;
 
   // the head is queue slot 0 when the queue holds an arc, otherwise the arriving arc, so the rule is evaluated for
   // both and the result picked by the queue state
@@ -102,7 +100,7 @@ module evq_crossbar
 
   // heads waiting for pending banks 0 to 3, which share their wheel bank with banks 4 to 7. A head that an older
   // arc to its net holds back does not count: that arc may wait behind a head of the high bank, which takes the
-  // wheel bank's lone offer only while no low head counts
+  // wheel bank's lone offer only while no low head counted in the cycle before. Each wheel bank registers its bit
   always_comb begin
     low_request = '0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -112,41 +110,13 @@ module evq_crossbar
     end
   end
 
-  // readiness as the grant rule reads it. Each wheel bank registers its high bank's readiness with both offers and
-  // with one offer, and the lone-offer case is completed here with this cycle's low request, so that the request
-  // does not cross the die and back; the result equals the bank's own bank_ready
-  always_comb begin
-    for (int bank = 0; bank < WHEEL_BANKS; bank++) begin
-      ready_view[bank] = bank_ready[bank];
-      ready_view[bank + WHEEL_BANKS] = high_ready[bank][0] || (high_ready[bank][1] && !low_request[bank]);
-    end
-  end
-
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int pick = 0; pick < 2; pick++) begin
-        candidate_ready[lane][pick] = ready_view[entry_target[lane][pick * LANE_DEPTH][2:0]];
+        candidate_ready[lane][pick] = bank_ready[entry_target[lane][pick * LANE_DEPTH][2:0]];
       end
       request[lane] = head_valid[lane] && !blocked[lane] && !clear_active
                       && (entry_valid[lane][0] ? candidate_ready[lane][0] : candidate_ready[lane][1]);
-    end
-  end
-
-  // the completed readiness equals the banks' own in every cycle once a reset has acted (simulation check;
-  // synthesis and the formal cases read the RTL without assertions)
-  logic view_armed;
-
-  initial view_armed = 1'b0;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      view_armed <= 1'b1;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (view_armed && !rst) begin
-      assert (ready_view == bank_ready);
     end
   end
 

@@ -27,7 +27,6 @@ module evq_wheel_bank
   input  logic [1:0] bank_grant,
   input  logic [1:0] bank_deciding,
   output logic [1:0] bank_ready,
-  output logic [1:0] high_ready,
   output logic [1:0] offer_valid,
   output logic [1:0][RECORD_BITS-1:0] offer_record,
   output logic [1:0][GEN_BITS-1:0] offer_gen,
@@ -504,14 +503,27 @@ module evq_wheel_bank
   assign free_low = lowest_set(free_view);
   assign free_high = highest_set(free_view);
 
-  // the low pending bank takes slot 0 first. A lone offer is shown to both sides, and the grant rule gives it to
-  // one of them: the high side is granted on it only while the crossbar's low request is clear, and the low side
-  // only while it is set, so the low request stays out of the bank's take and next-state logic
+  // the crossbar's low request, registered here: set when in the last cycle a lane head that the same-net rule lets
+  // go waited for the low pending bank. It comes from the lanes' compares late, so it only selects between forms
+  // decided for either value at the edge
+  logic low_request_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      low_request_seen <= 1'b0;
+    end
+    else begin
+      low_request_seen <= low_request;
+    end
+  end
+
+  // the low pending bank takes slot 0 first. A lone offer goes to the low side while the registered low request is
+  // set and to the high side while it is clear, so no record is offered to both sides
   always_comb begin
     offer_slot[0] = slot_valid[0] ? 1'b0 : 1'b1;
-    offer_valid[0] = |slot_valid;
+    offer_valid[0] = (&slot_valid) || ((|slot_valid) && low_request_seen);
     offer_slot[1] = (&slot_valid) ? 1'b1 : (slot_valid[0] ? 1'b0 : 1'b1);
-    offer_valid[1] = |slot_valid;
+    offer_valid[1] = (&slot_valid) || ((|slot_valid) && !low_request_seen);
     for (int side = 0; side < 2; side++) begin
       offer_record[side] = slot_record[offer_slot[side]];
       offer_gen[side] = slot_gen[offer_slot[side]];
@@ -608,7 +620,7 @@ module evq_wheel_bank
   logic [1:0] ready_rule;
 
   assign ready_rule[0] = (credit >= 4'd1) && (offer_valid[0] || !record_pending);
-  assign ready_rule[1] = (credit >= 4'd2) && ((&slot_valid) || ((|slot_valid) && !low_request) || !record_pending);
+  assign ready_rule[1] = (credit >= 4'd2) && (offer_valid[1] || !record_pending);
 
   // insert queue credits
   logic [1:0] unused_credit;
@@ -633,9 +645,9 @@ module evq_wheel_bank
 
   // registered readiness. The grant rule reads bank_ready across the die, so the rule above is decided a cycle
   // ahead from the next state, once for each grant pattern that this edge can bring (bit 0 the low pending bank,
-  // bit 1 the high one), and the pattern granted picks the result. Banks deciding in the next cycle are the
-  // pattern, and results come back in the next cycle from the banks deciding now. A lone offer goes high only
-  // while low has no request, which is known in the cycle itself, so the high side keeps both forms
+  // bit 1 the high one) and for either value of the low request registered at this edge, which the crossbar's
+  // request of this cycle then picks at the register. The pattern granted picks the result in the next cycle. Banks
+  // deciding in the next cycle are the pattern, and results come back in the next cycle from the banks deciding now
   logic due_valid_next;
   logic holds_due_next;
   logic [127:0] free_kept;
@@ -645,11 +657,12 @@ module evq_wheel_bank
   logic [3:0][1:0] pattern_slots;
   logic [3:0][3:0] pattern_credit;
   logic [3:0] pattern_pending;
+  logic [1:0][3:0] ready_low_view;
+  logic [1:0][3:0] ready_high_view;
   logic [3:0] ready_low_next;
-  logic [3:0] ready_high_both_next;
-  logic [3:0] ready_high_one_next;
+  logic [3:0] ready_high_next;
 
-  // the late inputs (SRAM read data, lane results) enter last
+  // the late inputs (SRAM read data, lane results, the low request) enter last
   always_comb begin
     due_valid_next = bucket_valid[granted_time[5:0]];
     if (walk_step && walk_in_window && (walk_bucket == granted_time[5:0])) begin
@@ -692,30 +705,35 @@ module evq_wheel_bank
       pattern_slots[pattern] = pattern_fill[pattern] | (slot_valid & ~pattern_taken[pattern]);
       pattern_pending[pattern] = (|pattern_slots[pattern]) || free_next_any || (pattern != 0) || (|bank_deciding)
                                  || holds_due_next;
-      ready_low_next[pattern] = (pattern_credit[pattern] >= 4'd1)
-                                && ((|pattern_slots[pattern]) || !pattern_pending[pattern]);
-      ready_high_both_next[pattern] = (pattern_credit[pattern] >= 4'd2)
-                                      && ((&pattern_slots[pattern]) || !pattern_pending[pattern]);
-      ready_high_one_next[pattern] = (pattern_credit[pattern] >= 4'd2) && (|pattern_slots[pattern]);
+      for (int request = 0; request < 2; request++) begin
+        ready_low_view[request][pattern] = (pattern_credit[pattern] >= 4'd1)
+                                           && ((&pattern_slots[pattern])
+                                               || ((|pattern_slots[pattern]) && (request == 1))
+                                               || !pattern_pending[pattern]);
+        ready_high_view[request][pattern] = (pattern_credit[pattern] >= 4'd2)
+                                            && ((&pattern_slots[pattern])
+                                                || ((|pattern_slots[pattern]) && (request == 0))
+                                                || !pattern_pending[pattern]);
+      end
     end
   end
 
+  assign ready_low_next = low_request ? ready_low_view[1] : ready_low_view[0];
+  assign ready_high_next = low_request ? ready_high_view[1] : ready_high_view[0];
+
   logic [3:0] ready_low;
-  logic [3:0] ready_high_both;
-  logic [3:0] ready_high_one;
+  logic [3:0] ready_high;
   logic [1:0] grant_seen;
 
   // reset and flush leave every record free and none offered, so the rule reads not ready in the next cycle
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       ready_low <= '0;
-      ready_high_both <= '0;
-      ready_high_one <= '0;
+      ready_high <= '0;
     end
     else begin
       ready_low <= ready_low_next;
-      ready_high_both <= ready_high_both_next;
-      ready_high_one <= ready_high_one_next;
+      ready_high <= ready_high_next;
     end
   end
 
@@ -729,11 +747,7 @@ module evq_wheel_bank
   end
 
   assign bank_ready[0] = ready_low[grant_seen];
-  assign bank_ready[1] = ready_high_both[grant_seen] || (ready_high_one[grant_seen] && !low_request);
-
-  // the high bank's readiness with both offers and with one, for the grant rule to complete with the low request
-  assign high_ready[0] = ready_high_both[grant_seen];
-  assign high_ready[1] = ready_high_one[grant_seen];
+  assign bank_ready[1] = ready_high[grant_seen];
 
   // the registered form equals the rule, and no record goes to both sides, in every cycle once a reset has acted
   // (simulation check; synthesis and the formal cases read the RTL without assertions)
