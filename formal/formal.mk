@@ -1,4 +1,4 @@
-# mutant equivalence proofs, included from the main Makefile
+# mutant equivalence and lone-offer proofs, included from the main Makefile
 FORMAL_DIR ?= build/formal
 FORMAL_TIMEOUT ?= 1200
 FORMAL_CASES := m91_lane_compare m103_arc_compare m12_egress_gate
@@ -26,11 +26,19 @@ formal-mutants-open:
 	  FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) formal/mutants/prove formal/mutants/$$c $(FORMAL_DIR)/$$c || status=1; \
 	done; exit $$status
 
-# the crossbar's lone-offer rule at three and five lanes, and its failing case: a low request that reads the next
-# lane's bank bit
+# the crossbar's grant rule at three and five lanes, and the wheel bank's lone offer and registered readiness.
+# Each failing case must end in a counterexample: a low request that reads the next lane's bank bit, a lone offer
+# shown to both sides, and a readiness that a flush leaves standing
 formal-lone-offer:
 	FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) formal/lone_offer/run $(FORMAL_DIR)/lone_offer
 
 formal-lone-offer-bad:
-	FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) formal/lone_offer/run $(FORMAL_DIR)/lone_offer_bad tests/cases/formal_lone_offer_bad/wrong_lane.sed; \
+	FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) formal/lone_offer/run $(FORMAL_DIR)/lone_offer_bad/wrong_lane \
+	  rtl/evq_crossbar.sv tests/cases/formal_lone_offer_bad/wrong_lane.sed; \
+	  test $$? -eq 1
+	FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) formal/lone_offer/run $(FORMAL_DIR)/lone_offer_bad/both_sides \
+	  rtl/evq_wheel_bank.sv tests/cases/formal_lone_offer_bad/both_sides.sed offer; \
+	  test $$? -eq 1
+	FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) formal/lone_offer/run $(FORMAL_DIR)/lone_offer_bad/flush_kept \
+	  rtl/evq_wheel_bank.sv tests/cases/formal_lone_offer_bad/flush_kept.sed ready; \
 	  test $$? -eq 1

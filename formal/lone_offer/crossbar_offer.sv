@@ -1,7 +1,7 @@
 // crossbar with every input free and the head taken from the lane view as the lanes present it (lanes_env), for
-// the lone-offer rule in every cycle. A low request stands for exactly the heads of a low pending bank that the
-// same-net rule lets go, every grant to a low pending bank is among them, a wheel bank with one offer never has
-// both of its pending banks granted, and no blocked head is granted.
+// the grant rule in every cycle. The low request stands for exactly the heads of a low pending bank that the
+// same-net rule lets go, every grant goes to a valid head that the rule lets go and whose bank is ready, and no
+// blocked head is granted. Which side takes a lone offer is the wheel bank's choice (wheel_offer).
 module crossbar_offer
   import evq_pkg::*;
 #(
@@ -20,8 +20,7 @@ module crossbar_offer
   input  logic [LANES-1:0] result_write,
   input  logic [LANES-1:0][31:0] result_entry,
 
-  input  logic [WHEEL_BANKS-1:0] low_ready,
-  input  logic [WHEEL_BANKS-1:0][1:0] high_ready,
+  input  logic [PENDING_BANKS-1:0] bank_ready,
   input  logic [PENDING_BANKS-1:0] bank_offer_valid,
   input  logic [PENDING_BANKS-1:0][RECORD_BITS-1:0] bank_offer_record,
   input  logic [PENDING_BANKS-1:0][GEN_BITS-1:0] bank_offer_gen,
@@ -47,17 +46,7 @@ module crossbar_offer
     end
   end
 
-  // readiness as the wheel banks form it
   logic [WHEEL_BANKS-1:0] low_request;
-  logic [PENDING_BANKS-1:0] bank_ready;
-
-  always_comb begin
-    for (int bank = 0; bank < WHEEL_BANKS; bank++) begin
-      bank_ready[bank] = low_ready[bank];
-      bank_ready[bank + WHEEL_BANKS] = high_ready[bank][0] || (high_ready[bank][1] && !low_request[bank]);
-    end
-  end
-
   logic [LANES-1:0] grant;
   logic [PENDING_BANKS-1:0] bank_grant;
 
@@ -86,7 +75,6 @@ module crossbar_offer
     .result_write(result_write),
     .result_entry(result_entry),
     .bank_ready(bank_ready),
-    .high_ready(high_ready),
     .bank_offer_valid(bank_offer_valid),
     .bank_offer_record(bank_offer_record),
     .bank_offer_gen(bank_offer_gen),
@@ -150,10 +138,9 @@ module crossbar_offer
     for (int bank = 0; bank < WHEEL_BANKS; bank++) begin
       assert (low_request[bank] == low_waiting[bank]);
       assert (!bank_grant[bank] || low_request[bank]);
-      // both pending banks of a wheel bank granted in one cycle need both of its offers
-      assert (!(bank_grant[bank] && bank_grant[bank + WHEEL_BANKS]) || high_ready[bank][0]);
     end
     for (int lane = 0; lane < LANES; lane++) begin
+      assert (!grant[lane] || (head_valid[lane] && bank_ready[head_target[lane][2:0]]));
       assert (!(held_back[lane] && grant[lane]));
     end
   end

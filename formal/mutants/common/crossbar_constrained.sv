@@ -31,8 +31,7 @@ module crossbar_constrained
   input  logic [LANES-1:0] result_write,
   input  logic [LANES-1:0][31:0] result_entry,
 
-  input  logic [WHEEL_BANKS-1:0] low_ready,
-  input  logic [WHEEL_BANKS-1:0][1:0] high_ready,
+  input  logic [PENDING_BANKS-1:0] bank_ready,
   input  logic [PENDING_BANKS-1:0] bank_offer_valid,
   input  logic [PENDING_BANKS-1:0][RECORD_BITS-1:0] bank_offer_record,
   input  logic [PENDING_BANKS-1:0][GEN_BITS-1:0] bank_offer_gen,
@@ -102,16 +101,6 @@ module crossbar_constrained
     end
   end
 
-  // readiness of the high banks as each wheel bank forms it from the same two views and the low request
-  logic [PENDING_BANKS-1:0] bank_ready;
-
-  always_comb begin
-    for (int bank = 0; bank < WHEEL_BANKS; bank++) begin
-      bank_ready[bank] = low_ready[bank];
-      bank_ready[bank + WHEEL_BANKS] = high_ready[bank][0] || (high_ready[bank][1] && !low_request[bank]);
-    end
-  end
-
   evq_crossbar #(
     .LANES(LANES)
   ) u_crossbar (
@@ -137,7 +126,6 @@ module crossbar_constrained
     .result_write(result_write),
     .result_entry(result_entry),
     .bank_ready(bank_ready),
-    .high_ready(high_ready),
     .bank_offer_valid(bank_offer_valid),
     .bank_offer_record(bank_offer_record),
     .bank_offer_gen(bank_offer_gen),

@@ -18,8 +18,7 @@ module lanes_env
   input logic [2:0] free_table_write_bank,
   input logic [7:0] free_table_write_address,
   input logic [63:0] free_table_write_data,
-  input logic [WHEEL_BANKS-1:0] free_low_ready,
-  input logic [WHEEL_BANKS-1:0][1:0] free_high_ready,
+  input logic [PENDING_BANKS-1:0] free_bank_ready,
   input logic [PENDING_BANKS-1:0] free_bank_offer_valid,
   input logic [PENDING_BANKS-1:0][RECORD_BITS-1:0] free_bank_offer_record,
   input logic [PENDING_BANKS-1:0][GEN_BITS-1:0] free_bank_offer_gen,
@@ -42,8 +41,7 @@ module lanes_env
   logic [2:0] table_write_bank;
   logic [7:0] table_write_address;
   logic [63:0] table_write_data;
-  logic [WHEEL_BANKS-1:0] low_ready;
-  logic [WHEEL_BANKS-1:0][1:0] high_ready;
+  logic [PENDING_BANKS-1:0] bank_ready;
   logic [PENDING_BANKS-1:0] bank_offer_valid;
   logic [PENDING_BANKS-1:0][RECORD_BITS-1:0] bank_offer_record;
   logic [PENDING_BANKS-1:0][GEN_BITS-1:0] bank_offer_gen;
@@ -67,8 +65,7 @@ module lanes_env
     table_write_bank <= free_table_write_bank;
     table_write_address <= free_table_write_address;
     table_write_data <= free_table_write_data;
-    low_ready <= free_low_ready;
-    high_ready <= free_high_ready;
+    bank_ready <= free_bank_ready;
     bank_offer_valid <= free_bank_offer_valid;
     bank_offer_record <= free_bank_offer_record;
     bank_offer_gen <= free_bank_offer_gen;
@@ -176,17 +173,7 @@ module lanes_env
     );
   end
 
-  // crossbar, with the high banks' readiness formed as the wheel banks form it
-  logic [WHEEL_BANKS-1:0] low_request;
-  logic [PENDING_BANKS-1:0] bank_ready;
-
-  always_comb begin
-    for (int bank = 0; bank < WHEEL_BANKS; bank++) begin
-      bank_ready[bank] = low_ready[bank];
-      bank_ready[bank + WHEEL_BANKS] = high_ready[bank][0] || (high_ready[bank][1] && !low_request[bank]);
-    end
-  end
-
+  // crossbar
   evq_crossbar #(
     .LANES(LANES)
   ) u_crossbar (
@@ -212,11 +199,10 @@ module lanes_env
     .result_write(result_write),
     .result_entry(result_entry),
     .bank_ready(bank_ready),
-    .high_ready(high_ready),
     .bank_offer_valid(bank_offer_valid),
     .bank_offer_record(bank_offer_record),
     .bank_offer_gen(bank_offer_gen),
-    .low_request(low_request),
+    .low_request(),
     .bank_grant(),
     .bank_deciding(),
     .result_lane(),

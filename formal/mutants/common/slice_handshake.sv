@@ -1,6 +1,6 @@
-// the slice with its wheel banks cut out, for the crossbar's handshake with wheel bank BANK that the bank proof
-// (wheel_credit) takes as its environment, in the same terms. The proof script leaves the banks' outputs free, and
-// the pins are registered at the rising edge.
+// the slice with its wheel banks cut out, for the crossbar's handshake with wheel bank BANK that the bank proofs
+// (wheel_credit, and wheel_offer for the readiness) take as their environment, in the same terms. The proof script
+// leaves the banks' outputs free, and the pins are registered at the rising edge.
 module slice_handshake
   import evq_pkg::*;
 #(
@@ -74,15 +74,6 @@ module slice_handshake
   clock_toggle u_toggle (
     .clk(clk)
   );
-
-  // the cut-out banks keep their own relation between the high bank's readiness and the two views that the
-  // crossbar completes with the low request (asserted on the bank in wheel_credit)
-  always_comb begin
-    for (int bank = 0; bank < WHEEL_BANKS; bank++) begin
-      assume (u_slice.bank_ready[bank + WHEEL_BANKS]
-              == (u_slice.high_ready[bank][0] || (u_slice.high_ready[bank][1] && !u_slice.low_request[bank])));
-    end
-  end
 
   // what the bank sees
   logic rst;

@@ -75,15 +75,6 @@ module slice_request
     .clk(clk)
   );
 
-  // the cut-out banks keep their own relation between the high bank's readiness and the two views that the
-  // crossbar completes with the low request (asserted on the bank in wheel_credit)
-  always_comb begin
-    for (int bank = 0; bank < WHEEL_BANKS; bank++) begin
-      assume (u_slice.bank_ready[bank + WHEEL_BANKS]
-              == (u_slice.high_ready[bank][0] || (u_slice.high_ready[bank][1] && !u_slice.low_request[bank])));
-    end
-  end
-
   // what the bank sees
   logic rst;
   logic flush;

@@ -32,7 +32,6 @@ module wheel_credit
 );
 
   logic [1:0] bank_ready;
-  logic [1:0] high_ready;
 
   wheel_registered #(
     .LANES(LANES),
@@ -62,7 +61,6 @@ module wheel_credit
     .free_late_status(free_late_status),
     .free_egress_ready(free_egress_ready),
     .bank_ready(bank_ready),
-    .high_ready(high_ready),
     .offer_valid(),
     .offer_record(),
     .offer_gen(),
@@ -149,12 +147,6 @@ module wheel_credit
       assert (32'(queue_count) + 32'(u_registered.u_wheel.first_valid) + 32'(u_registered.u_wheel.second_valid)
               - 32'(u_registered.u_wheel.queue_pop) <= INSERT_DEPTH);
     end
-  end
-
-  // the high bank's readiness against the two views that the crossbar completes, which the slice proofs
-  // (slice_handshake, slice_request) assume of the cut-out banks
-  always_comb begin
-    assert (bank_ready[1] == (high_ready[0] || (high_ready[1] && !u_registered.low_request)));
   end
 
 endmodule

@@ -73,7 +73,6 @@ module wheel_earliest
     .free_late_status(free_late_status),
     .free_egress_ready(free_egress_ready),
     .bank_ready(),
-    .high_ready(),
     .offer_valid(),
     .offer_record(),
     .offer_gen(),

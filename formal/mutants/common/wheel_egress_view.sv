@@ -33,7 +33,6 @@ module wheel_egress_view
   input  logic free_egress_ready,
 
   output logic [1:0] bank_ready,
-  output logic [1:0] high_ready,
   output logic [1:0] offer_valid,
   output logic [1:0][RECORD_BITS-1:0] offer_record,
   output logic [1:0][GEN_BITS-1:0] offer_gen,
@@ -80,7 +79,6 @@ module wheel_egress_view
     .free_late_status(free_late_status),
     .free_egress_ready(free_egress_ready),
     .bank_ready(bank_ready),
-    .high_ready(high_ready),
     .offer_valid(offer_valid),
     .offer_record(offer_record),
     .offer_gen(offer_gen),

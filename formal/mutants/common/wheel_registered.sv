@@ -31,7 +31,6 @@ module wheel_registered
   input  logic free_egress_ready,
 
   output logic [1:0] bank_ready,
-  output logic [1:0] high_ready,
   output logic [1:0] offer_valid,
   output logic [1:0][RECORD_BITS-1:0] offer_record,
   output logic [1:0][GEN_BITS-1:0] offer_gen,
@@ -123,7 +122,6 @@ module wheel_registered
     .bank_grant(bank_grant),
     .bank_deciding(bank_deciding),
     .bank_ready(bank_ready),
-    .high_ready(high_ready),
     .offer_valid(offer_valid),
     .offer_record(offer_record),
     .offer_gen(offer_gen),
