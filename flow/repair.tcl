@@ -136,6 +136,15 @@ proc repair_round {round} {
   detailed_placement
   check_placement -verbose
   set overflow [route_globally -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt -allow_congestion]
+
+  # the setup repair can leave a net whose guides miss a pin (GRT-0304), and the incremental route then reads
+  # edge usages near 65535 on M2, M5 and M7 (run 25, round 2: 4,980,071 of overflow where the route before had
+  # none), so every net is routed again once
+  if {$overflow > 0} {
+    puts "route: round_${round}_incremental_overflow $overflow"
+    set overflow [route_globally -congestion_iterations 30 -congestion_report_file $reports/congestion_after_repair.rpt \
+      -allow_congestion]
+  }
   if {$overflow > 0} {
     error "global routing after repair round $round left an overflow of $overflow"
   }

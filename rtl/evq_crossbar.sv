@@ -281,7 +281,18 @@ module evq_crossbar
 
   assign result_lane = write_lane;
 
+  // staleness of each lane's result entry, judged once a lane ahead of the bank's write mux. Init and scrub writes
+  // carry a clear valid bit, so only a lane write can bring a stale entry to the scrub's forwarding
+  logic [LANES-1:0] result_stale;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      result_stale[lane] = result_entry[lane][29] && !entry_live(result_entry[lane], granted_time[18:0]);
+    end
+  end
+
   // write port sources, one per bank and cycle
+  logic [PENDING_BANKS-1:0] lane_stale;
   logic [PENDING_BANKS-1:0] lane_write;
   logic [PENDING_BANKS-1:0][WORD_BITS-1:0] lane_word;
   logic [PENDING_BANKS-1:0] lane_high;
@@ -290,11 +301,13 @@ module evq_crossbar
   always_comb begin
     for (int bank = 0; bank < PENDING_BANKS; bank++) begin
       lane_write[bank] = 1'b0;
+      lane_stale[bank] = 1'b0;
       lane_word[bank] = '0;
       lane_high[bank] = 1'b0;
       lane_entry[bank] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         lane_write[bank] = lane_write[bank] | (write_lane[bank][lane] & result_write[lane]);
+        lane_stale[bank] = lane_stale[bank] | (write_lane[bank][lane] & result_write[lane] & result_stale[lane]);
         lane_word[bank] = lane_word[bank] | ({WORD_BITS{write_lane[bank][lane]}} & result_target[lane][9:3]);
         lane_high[bank] = lane_high[bank] | (write_lane[bank][lane] & result_target[lane][10]);
         lane_entry[bank] = lane_entry[bank] | ({32{write_lane[bank][lane]}} & result_entry[lane]);
@@ -443,8 +456,7 @@ module evq_crossbar
       for (int half = 0; half < 2; half++) begin
         stale_read[half] = read_data[bank][32*half+29]
                            && !entry_live(read_data[bank][32*half +: 32], granted_time[18:0]);
-        stale_recent[half] = write_data[bank][32*half+29]
-                             && !entry_live(write_data[bank][32*half +: 32], granted_time[18:0]);
+        stale_recent[half] = lane_stale[bank];
         stale_older[half] = hold_data[bank][32*half+29]
                             && !entry_live(hold_data[bank][32*half +: 32], granted_time[18:0]);
         if (recent_match && write_half[bank][half]) begin
@@ -455,6 +467,27 @@ module evq_crossbar
         end
         else begin
           stale[half] = stale_read[half];
+        end
+      end
+    end
+
+    // the lane-side staleness equals the write data's own whenever the scrub reads it, once a reset has acted
+    // (simulation check; synthesis and the formal cases read the RTL without assertions)
+    logic stale_armed;
+
+    initial stale_armed = 1'b0;
+
+    always @(posedge clk) begin
+      if (rst) begin
+        stale_armed <= 1'b1;
+      end
+    end
+
+    always @(posedge clk) begin
+      if (stale_armed && !rst && recent_match) begin
+        for (int half = 0; half < 2; half++) begin
+          assert (stale_recent[half] == (write_data[bank][32*half+29]
+                                         && !entry_live(write_data[bank][32*half +: 32], granted_time[18:0])));
         end
       end
     end
