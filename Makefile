@@ -92,7 +92,7 @@ key = @python3 flow/stage_key.py $@ --output $(1) --after $(filter %.key,$^) --f
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .PHONY: model platform synth scan floorplan pdn global_place place stitch cts global_route repair route vt eco eco2 eco3 final signoff ci-flow
-.PHONY: check-targets check-targets-bad check-layers check-layers-bad scan-shift scan-shift-bad reset-x reset-x-bad ready-rule-bad flow-bad clean FORCE
+.PHONY: check-targets check-targets-bad check-layers check-layers-bad scan-shift scan-shift-bad reset-x reset-x-bad ready-rule-bad stale-flag-bad flow-bad clean FORCE
 
 # protocol models, outside CI
 model:
@@ -365,6 +365,10 @@ reset-x-bad:
 # the wheel bank's readiness assertion, seen to fail the bench on a bank whose readiness differs from the rule
 ready-rule-bad:
 	tests/cases/ready_rule_bad/run $(CURDIR)/build/ready_rule_bad
+
+# the crossbar's assertion on the scrub's staleness flag, seen to fail the bench on a flag stuck at 1
+stale-flag-bad:
+	tests/cases/stale_flag_bad/run $(CURDIR)/build/stale_flag_bad
 
 # the whole sign-off from the sources: the views and their checks, then the command and the project's own checks,
 # each run whatever the other gives

@@ -71,6 +71,13 @@ at the start of the last completed pass plus 2^17. After reset and after a time 
 Time never advances beyond it, so every valid entry's time lies within 2^17 + 2^16 of G and the comparison is
 exact.
 
+Where the scrubber reads a word that a decision writes in the same cycle, it judges the written entry by a flag
+that the crossbar forms from the deciding lane's result entry, ahead of the bank's write path. A lane writes a
+valid entry only for a time after G, and G does not move while a decision is in flight, so the flag is never set
+in a bench run. An assertion compares it with the written entry in every cycle, and the case stale_flag_bad
+(make stale-flag-bad) shows the assertion failing the bench on a flag stuck at 1. A flag stuck at 0 is not
+caught.
+
 After reset the scrubber clears every pending entry to not valid and value 0, one word of each bank per cycle,
 for 128 cycles, while ingress, egress and ``ts_req`` are held low. Net values are then set by net-init packets.
 
