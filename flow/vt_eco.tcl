@@ -127,6 +127,45 @@ proc hold_offenders {floor} {
   return [list $worst [dict values $found]]
 }
 
+# register clock slew. The specification's limit holds at TT, which this session does not load, so it is applied
+# at SS, where the slews are about 10% larger. The buffer that drives a register clock pin over it goes one flavour
+# faster, ahead of the data path passes so that they time the new arrivals. In run 26 one leaf
+# (clkbuf_leaf_41_clk_regs, a BUFx12f of LVT under 24 expander registers) read 67.5 ps at SS and 60.5 ps at TT at
+# sign-off, where the next worst leaf read 59.3 ps at SS.
+proc clock_slew_drivers {block limit} {
+  set drivers [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/CLK"]
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [pin_instance $block $driver]
+      if {$cell ne "NULL"} {
+        dict set drivers [$cell getName] $cell
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+set clock_slew_limit $::env(VT_CLOCK_SLEW_PS)
+set clock_slew_swaps 0
+foreach inst [clock_slew_drivers $block $clock_slew_limit] {
+  set target [faster [[$inst getMaster] getName]]
+  if {$target eq ""} {
+    puts "vt: clock slew driver [$inst getName] has no faster flavour"
+    continue
+  }
+  puts "vt: clock slew driver [$inst getName] to $target"
+  swap $inst $target
+  incr clock_slew_swaps
+}
+set clock_slew_left [llength [clock_slew_drivers $block $clock_slew_limit]]
+
 # swapped: instance name -> number of steps taken; held: instances that went back and stay
 set swapped [dict create]
 set held [dict create]
@@ -449,6 +488,8 @@ foreach {key value} [list \
   hold_swaps $hold_kept \
   slew_driver_swaps $slew_moves \
   slew_pins_over_limit_ss $slew_left \
+  clock_slew_driver_swaps $clock_slew_swaps \
+  clock_slew_drivers_over_limit_ss $clock_slew_left \
   slvt_pct [format %.2f [expr {100.0 * [dict get $vt SL] / $counted}]]] {
   puts "vt: $key $value"
   puts $channel "$key $value"
