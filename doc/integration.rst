@@ -8,21 +8,27 @@ clock ``clk`` at 1.176 ns in mode func and 10 ns in mode shift. This manual give
 connect, time and test the block. Ports and packet formats are given in the interface description, and the
 function in the specification.
 
-Figures measured on a layout name the run that made them. Every such figure in this manual is of run 20, except
-where the text states that a figure was not measured on run 20. Run 20 is the RTL of commit 5c842f2, the frozen
-RTL with the registered wheel-bank readiness (RTL freeze, Changes after the freeze), laid out by ``make signoff``
-from an empty build/ in a clean clone of commit 6372980 with 8 threads. Every stage was built and none was reused.
-The flow of that commit differs from the one of run 18 only in the tree stage, which takes the SRAMs in name
-order. The repair on global-route parasitics runs in three rounds, and detailed routing ends with no marker. The
-flow's extraction of the routed database reads -11.0 ps of setup at SS and -4.6 ps of hold at FF. The
-threshold-voltage ECO stage (flow/vt_eco.tcl) then swaps cells among the R, L and SL flavours on the routed
-database, which moves no pin and routes nothing again, and its database is the final one. In run 20 it took 68
-cells one flavour faster, made four swaps for the hold of one scan input path (see Clock) and swapped one driver
-for slew. The flow's extraction of the final database reads a setup WNS of +4.8 ps at SS with a TNS of 0, a hold
-WNS of +6.5 ps at FF, and 119,530 instances. Of its 119,508 standard cells, 16.21% are SLVT (own check). Sign-off
-of run 20 gave SIGNOFF PASS, also with the release bars (``--release``), and the project's own checks pass.
-Release 1.2 (tag v1.2) is run 20. Release 1.1 (tag v1.1) is run 18, which was signed off with its stages up to
-global route reused by key from an earlier build. Release 1.0 (tag v1.0) was run 8, which is not signed off.
+Figures measured on a layout name the run that made them. Every such figure in this manual is of run 26, except
+where the text names another run. Run 26 is the RTL of commit d0e98d1, which registers the wheel bank's low
+request (Specification, The event wheel) and gives the scrub's forwarding of a lane write a staleness flag
+(Specification, Pending entries and the scrubber). It was laid out by ``make final THREADS=8`` from an empty
+build/ in a clean clone of commit d0e98d1 with 8 threads, and its views were then written and checked by ``make
+-j2 views views-check`` and judged by ``make signoff``. Every stage was built and none was reused. The flow of
+that commit differs from the one of run 20 only in the views and in the repair stage, which routes every net
+again once where an incremental global route after a round reads overflow (none did in run 26). The repair on
+global-route parasitics runs in three rounds, and detailed routing ends with no marker. The flow's extraction of
+the routed database reads -16.2 ps of setup at SS and +4.1 ps of hold at FF. The threshold-voltage ECO stage
+(flow/vt_eco.tcl) then swaps cells among the R, L and SL flavours on the routed database, which moves no pin and
+routes nothing again, and its database is the final one. In run 26 it took 77 cells one flavour faster and
+swapped one driver for slew, and it made no swap for hold. The flow's extraction of the final database reads a
+setup WNS of +8.9 ps at SS with a TNS of 0, a hold WNS of +4.1 ps at FF, and 115,862 instances. Of its 115,840
+standard cells, 15.37% are SLVT (own check). Sign-off of run 26 passed every check that applies but the clock
+slew check (``clocks``), which found 5 register clock pins at 60.5 ps at TT against its limit of 60 ps (see
+Clock), and the project's own checks pass. The releases are of the earlier RTL, without the registered low
+request. Release 1.2 (tag v1.2) is run 20, the RTL of commit 5c842f2 laid out in a clean clone of commit 6372980
+and signed off with SIGNOFF PASS, also with the release bars (``--release``). Release 1.1 (tag v1.1) is run 18,
+which was signed off with its stages up to global route reused by key from an earlier build. Release 1.0 (tag
+v1.0) was run 8, which is not signed off.
 
 Views
 -----
@@ -51,7 +57,7 @@ spef/evq_CORNER.spef     parasitics of the routed layout, extracted as sign-off 
 
 The parasitics are extracted with the platform's extraction rules, after the via resistances of the
 platform's RC settings (17.2 ohm on V1 to V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6) are set on the technology
-layers. The GDS of run 20 is byte for byte the one that sign-off of run 20 judged (SHA-256 b4097a5b...), and
+layers. The GDS of run 26 is byte for byte the one that sign-off of run 26 judged (SHA-256 08efa49a...), and
 scripts/check_layers.py finds 0 shapes above M7 in it. ``make views-check`` times each hand-off SDC and each
 timing model against flat timing of the layout, and ``make check-abstract`` checks the abstract (see Checks of
 the views). ``make signoff`` writes the views and runs ``make views-check`` ahead of the sign-off command.
@@ -63,10 +69,10 @@ Every signal pin is a rectangle of 0.024 x 0.192 um on M5, placed on an M5 track
 (y = 0). The pins follow each other at 0.432 um (nine M5 tracks), and each interface (ingress 0, ingress 1, the
 clock, reset and scan, the time controller, egress 0 to 3) starts 3.888 um after the last pin of the one before
 it. The order is the evaluation cluster's, west to east. The table is generated by
-flow/pin_table.py from flow/pins/south.order and the abstract LEF of run 20, and x is the pin centre in block
-coordinates. The die of run 20 is 269.136 x 168.210 um.
+flow/pin_table.py from flow/pins/south.order and the abstract LEF of run 26, and x is the pin centre in block
+coordinates. The die of run 26 is 269.136 x 168.210 um.
 
-.. generated by flow/pin_table.py from flow/pins/south.order and the abstract LEF of run 20
+.. generated by flow/pin_table.py from flow/pins/south.order and the abstract LEF of run 26
 
 =================  ======  =====  ======  =====  ============  ===========  ==========
 Pins               Dir     Count  Side    Layer  First x (um)  Last x (um)  Pitch (um)
@@ -139,13 +145,13 @@ same in both modes.
 ======  =================  ==================  =================  ==================  ======
 Corner  Late arrival (ps)  Early arrival (ps)  Stream input (ps)  Stream output (ps)  Run
 ======  =================  ==================  =================  ==================  ======
-SS      340.0              286.0               760.0 / 286.0      80.0 / -286.0       run 21
-TT      251.5              216.1               671.5 / 216.1      168.5 / -216.1      run 21
-FF      206.7              178.5               626.7 / 178.5      213.3 / -178.5      run 21
+SS      342.2              291.6               762.2 / 291.6      77.8 / -291.6       run 26
+TT      256.1              220.0               676.1 / 220.0      163.9 / -220.0      run 26
+FF      211.0              182.4               631.0 / 182.4      209.0 / -182.4      run 26
 ======  =================  ==================  =================  ==================  ======
 
-The reference register of run 21 is ``g_wheel[0].u_wheel.g_queue[0].stored[14]`` at SS,
-``g_wheel[0].u_wheel.generation[10]`` at TT and ``g_wheel[1].u_wheel.generation[49]`` at FF.
+The reference register of run 26 is ``g_wheel[1].u_wheel.g_queue[2].stored[51]`` at SS,
+``g_wheel[0].u_wheel.generation[87]`` at TT and ``g_wheel[3].u_wheel.generation[28]`` at FF.
 
 The timing models are of mode func (``scan_en`` held at 0). Each is written by write_timing_model from the func
 constraints of its corner without the driving cell on ``clk``, since write_timing_model would count that driver
@@ -164,36 +170,34 @@ Clock
 
 The tree is built of BUFx12f (LVT) with leaf clusters of at most 24 registers within 60 um, and routes on M4 to
 M7. Each of the 67 clock gates of the RTL is copied so that no copy drives more than 12 registers or spans more
-than 20 um (width plus height), which gives 758 gates (ICGx5, SLVT) in run 20. The gates and the leaf buffers of
+than 20 um (width plus height), which gives 679 gates (ICGx5, SLVT) in run 26. The gates and the leaf buffers of
 the SRAM clock pins hang on the register tree at the depth where their registers arrive nearest the mean arrival
 of the ungated registers, and the leaf buffers of the eight pending-state SRAMs are aimed 60 ps ahead of that
 mean. A tap takes at most 20 loads, and a gate or buffer that no tap with room matches within 10 ps is fed
-through a feeder buffer beside a tap with room. Run 20 has no ECO round. For the hold of the scan input path
-from ``scan_in[13]`` into ``egr2_data[11]_reg``, its VT stage took that register from SLVT to LVT and three
-buffers of one branch of the register tree from LVT to SLVT. The buffers are ``clkbuf_leaf_207_clk_regs`` and
-the two above it, ``clkbuf_5_20_0_clk_regs`` and ``clkbuf_3_5_0_clk_regs``. No other clock cell was changed. The
-chip sees the block's insertion delay as the latency below, and must balance its own registers on the block's
-ports against it.
+through a feeder buffer beside a tap with room. Run 26 has no ECO round, and its VT stage swapped no cell for
+skew or for hold. The chip sees the block's insertion delay as the latency below, and must balance its own
+registers on the block's ports against it.
 
-Each register's arrival is taken midway between its early and late arrival, over all 11,325 registers, with
+Each register's arrival is taken midway between its early and late arrival, over all 11,313 registers, with
 the SRAM clock pins left out. The spread is the latest minus the earliest of these arrivals. The last column
 gives the mean arrival at the 34 SRAM clock pins.
 
 ======  =================  =============  ===========  ===========  ===============  ======
 Corner  Mean latency (ps)  Earliest (ps)  Latest (ps)  Spread (ps)  SRAM mean (ps)   Run
 ======  =================  =============  ===========  ===========  ===============  ======
-SS      312.9              271.9          350.9        79.0         290.7            run 20
-TT      233.8              199.1          270.1        71.0         215.7            run 20
-FF      192.6              161.0          230.6        69.6         175.8            run 20
+SS      316.8              275.1          347.0        71.9         300.8            run 26
+TT      238.0              205.8          263.9        58.1         225.3            run 26
+FF      196.7              169.2          221.5        52.3         185.1            run 26
 ======  =================  =============  ===========  ===========  ===============  ======
 
-The register figures were measured by flow/views.tcl on its own extraction, which equals sign-off's extraction
-of run 20 except for the date line. They equal the flow's clock report of run 20 (scripts/clock_report.tcl),
-which also gives the SRAM means, and agree with the clock latency (0.313 ns) and skew (0.079 ns) of sign-off of
-run 20. The SRAM means lie below the register means because of the pending-state SRAMs' lead. The spread at SS is
-20 ps over the skew target of the specification (see Known limitations). No register clock pin of run 20 exceeds
-the clock slew limit of 60 ps at TT (worst 45.7 ps in that sign-off), and the port registers arrive within
-28.5 ps of the mean at SS (limit 58.8 ps).
+The register figures were measured by flow/views.tcl on its own extraction, which equals sign-off's extraction of
+run 26 except for the date line. They equal the flow's clock report of run 26 (scripts/clock_report.tcl), which
+also gives the SRAM means, and agree with the clock latency (0.317 ns) and skew (0.072 ns) of sign-off of run 26.
+The SRAM means lie below the register means because of the pending-state SRAMs' lead. The spread at SS is 13 ps
+over the skew target of the specification (see Known limitations). In sign-off of run 26, 5 register clock pins
+exceed the clock slew limit of 60 ps at TT, the worst at 60.5 ps (``u_front.u_expander.lane_select[1]``). All 5
+hang on ``clkbuf_leaf_41_clk_regs``, a BUFx12f of LVT that clocks 24 registers. The port registers arrive within
+30.4 ps of the mean at SS (limit 58.8 ps).
 
 Reset
 -----
@@ -209,7 +213,7 @@ the clear ends, ``ing0_ready``, ``ing1_ready``, ``egr0_valid`` to ``egr3_valid``
 ingress streams are held, nothing is issued and no time is requested. Ready rises at most 131 cycles after
 ``rst_n`` rises, and a beat offered in the first cycle that ready is high is taken. The slice then waits for
 step-done beats at G = 0, and net values are set by net-init packets. A four-state reset simulation of the
-run 20 netlist found these 7 outputs known in every one of the 300 cycles after release (reset X own check).
+run 26 netlist found these 7 outputs known in every one of the 300 cycles after release (reset X own check).
 
 Scan
 ----
@@ -229,35 +233,35 @@ repair put on the shift paths. The order of the flops of each chain is in evq.ch
 =====  ===========  ============  ======  ========  =======
 Chain  Input        Output        Length  Inverted  Buffers
 =====  ===========  ============  ======  ========  =======
-0      scan_in[0]   scan_out[0]   707     yes       546
-1      scan_in[1]   scan_out[1]   708     no        623
-2      scan_in[2]   scan_out[2]   708     no        501
-3      scan_in[3]   scan_out[3]   707     yes       489
-4      scan_in[4]   scan_out[4]   708     no        411
-5      scan_in[5]   scan_out[5]   708     no        655
-6      scan_in[6]   scan_out[6]   707     yes       620
-7      scan_in[7]   scan_out[7]   708     no        702
-8      scan_in[8]   scan_out[8]   708     no        950
-9      scan_in[9]   scan_out[9]   707     yes       991
-10     scan_in[10]  scan_out[10]  708     no        650
-11     scan_in[11]  scan_out[11]  708     no        605
-12     scan_in[12]  scan_out[12]  707     yes       604
-13     scan_in[13]  scan_out[13]  708     no        480
-14     scan_in[14]  scan_out[14]  708     no        402
-15     scan_in[15]  scan_out[15]  708     no        422
+0      scan_in[0]   scan_out[0]   706     no        377
+1      scan_in[1]   scan_out[1]   707     yes       443
+2      scan_in[2]   scan_out[2]   707     yes       396
+3      scan_in[3]   scan_out[3]   707     yes       391
+4      scan_in[4]   scan_out[4]   707     yes       407
+5      scan_in[5]   scan_out[5]   707     yes       526
+6      scan_in[6]   scan_out[6]   707     yes       463
+7      scan_in[7]   scan_out[7]   707     yes       551
+8      scan_in[8]   scan_out[8]   707     yes       658
+9      scan_in[9]   scan_out[9]   707     yes       611
+10     scan_in[10]  scan_out[10]  707     yes       507
+11     scan_in[11]  scan_out[11]  707     yes       544
+12     scan_in[12]  scan_out[12]  707     yes       603
+13     scan_in[13]  scan_out[13]  707     yes       664
+14     scan_in[14]  scan_out[14]  707     yes       499
+15     scan_in[15]  scan_out[15]  707     yes       465
 =====  ===========  ============  ======  ========  =======
 
-Lengths, inversion and buffers are those of run 20, traced by flow/chains.py in its final netlist and equal in
+Lengths, inversion and buffers are those of run 26, traced by flow/chains.py in its final netlist and equal in
 order to the stitching report. The chains are stitched after placement in 16 strips of equal flop count, so
-the lengths follow the flop count (11,323 chained flops in run 20) and the order changes with every layout. A
-shift of every chain in the run 20 netlist passed (scan shift own check).
+the lengths follow the flop count (11,311 chained flops in run 26) and the order changes with every layout. A
+shift of every chain in the run 26 netlist passed (scan shift own check).
 
 Power
 -----
 
 The block has one supply, VDD and VSS. Its supply pins are the M7 straps, 25 of each net, 0.544 um wide, running
 south to north from y = 2.151 um to 166.059 um (VSS) and 166.188 um (VDD). Each net's straps repeat at 10.8 um.
-The first VSS strap is centred at x = 4.160 um and the first VDD strap at x = 4.832 um (run 20), that is 2.0 um
+The first VSS strap is centred at x = 4.160 um and the first VDD strap at x = 4.832 um (run 26), that is 2.0 um
 from the core's west edge at x = 2.16 um for the first strap and 0.128 um of spacing between the pair, as
 flow/pdn.tcl sets them. The chip grid must land on these straps at this pitch and offset. Below M7 the block
 has M6 straps of 0.288 um at a pitch of 10.8 um and an offset of 1.5 um, M5 straps of 0.12 um at 5.4 um over
@@ -266,11 +270,11 @@ the logic and at 2.16 um over every SRAM (reaching their M4 supply pins), and M1
 ======================  ==============================  ========================================================
 Figure                  Value                           Rests on
 ======================  ==============================  ========================================================
-Power                   178.6 mW, 156.8 mW of it in     sign-off of run 20 on the reference workload at the typical
+Power                   176.7 mW, 156.8 mW of it in     sign-off of run 26 on the reference workload at the typical
                         the SRAM macros                 corner, with the SRAMs' typical views and the
                                                         specification's macro power (4.0 mW for each
                                                         fakeram_256x64, 3.0 mW for each fakeregfile_128x64)
-Static IR drop          2.16% (15.1 mV) on VSS and      sign-off of run 20, at that power, with every M7 strap pin
+Static IR drop          2.16% (15.1 mV) on VSS and      sign-off of run 26, at that power, with every M7 strap pin
                         1.82% (12.8 mV) on VDD, limit   fed along its whole length
                         2.5% per rail
 ======================  ==============================  ========================================================
@@ -295,7 +299,7 @@ Outputs held constant
 
 64 outputs never change: bits 32 to 44, 47, 48 and 63 of ``egr0_data`` to ``egr3_data``. Egress beats carry
 zero in the bits that their table leaves unnamed (44:32 and 48), in bit 63 of the type field (egress types are
-0 to 2) and in bit 47 of the status code (codes 1 and 2). In run 20 each of these pins is driven low by a port
+0 to 2) and in bit 47 of the status code (codes 1 and 2). In run 26 each of these pins is driven low by a port
 buffer, and each of the 64 buffers has a tie-low cell of its own, which the repair stage puts in before global
 routing. The sign-off configuration lists them as allowed constant outputs with this reason.
 
@@ -309,9 +313,9 @@ flow/pins/south.order and in its order west to east, VDD and VSS on M7 only, no 
 that the stack does not hold, and obstructions over the whole core on each of M1 to M7. ``make
 check-abstract-bad`` runs it on copies of the abstract with one fault each (two pins swapped, a pin on M4, a
 supply shape on M6, an M8 obstruction, a pin off the edge, a missing pin, an M3 hole, no obstructions, an
-unparsed line, a truncated file) and on no file, and expects each to fail with its own message. On run 20 the
+unparsed line, a truncated file) and on no file, and expects each to fail with its own message. On run 26 the
 abstract passes (497 signal pins in order, VDD and VSS with 25 M7 straps each, obstructions on M1 to M7), and
-``make check-abstract-bad`` on copies of it ended with 12 of 12 cases as expected.
+the cases of ``make check-abstract-bad`` on copies of it ended with 12 of 12 as expected.
 
 ``make views-check`` times each hand-off SDC and each timing model against flat timing of the layout under the
 block's own constraints, read as sign-off reads them. That is the database's netlist with the views' SPEF, the
@@ -330,25 +334,24 @@ flow/views.mk and passes. ``make signoff`` runs it once the views are written.
 The tolerance covers the rounding of the written values. Both sides are timed by the same OpenSTA on the same
 netlist and parasitics. The hand-off SDC carries its delays to 0.001 ps and the timing models their values to
 0.00001 ps, and each model is fitted at the drivers and loads of the hand-off SDC, where the check reads its
-load tables, so no error of the tables' interpolation remains between the two sides. On run 21 no difference
+load tables, so no error of the tables' interpolation remains between the two sides. On run 26 no difference
 exceeded 0.002 ps. The tolerance is the resolution of the figures in this manual and lies far below the
-block's margins (4.8 ps of setup and 6.4 ps of hold in run 20).
+block's margins (8.9 ps of setup and 4.1 ps of hold in run 26).
 
-The figures below are of run 21, a build of commit 65b49cf, which holds the RTL and flow of run 20, by ``make
-signoff THREADS=8`` from an empty build/. Its views were written and checked from its final database by the
-flow described here. Each table gives the largest difference in ps, view less flat timing, over the ports of
+The figures below are of run 26. Its views were written and checked from its final database by the flow
+described here. Each table gives the largest difference in ps, view less flat timing, over the ports of
 each kind and both edges, and a positive difference means that the view reads more slack. Reset bound is the
 path from ``rst_n`` under its ``set_max_delay``. The differences of the hand-off SDC are below.
 
 ======  ======  ===========  ==========  ============  ===========  ===========  ======
 Mode    Corner  Input setup  Input hold  Output setup  Output hold  Reset bound  Run
 ======  ======  ===========  ==========  ============  ===========  ===========  ======
-func    SS      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
-func    TT      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
-func    FF      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
-shift   SS      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
-shift   TT      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
-shift   FF      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
+func    SS      +0.0         +0.0        +0.0          +0.0         +0.0         run 26
+func    TT      +0.0         +0.0        +0.0          +0.0         +0.0         run 26
+func    FF      +0.0         +0.0        +0.0          +0.0         +0.0         run 26
+shift   SS      +0.0         +0.0        +0.0          +0.0         +0.0         run 26
+shift   TT      +0.0         +0.0        +0.0          +0.0         +0.0         run 26
+shift   FF      +0.0         +0.0        +0.0          +0.0         +0.0         run 26
 ======  ======  ===========  ==========  ============  ===========  ===========  ======
 
 The differences of the fitted timing models are below.
@@ -356,9 +359,9 @@ The differences of the fitted timing models are below.
 ======  ===========  ==========  ============  ===========  ===========  ======
 Corner  Input setup  Input hold  Output setup  Output hold  Reset bound  Run
 ======  ===========  ==========  ============  ===========  ===========  ======
-SS      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
-TT      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
-FF      +0.0         +0.0        +0.0          +0.0         +0.0         run 21
+SS      +0.0         +0.0        +0.0          +0.0         +0.0         run 26
+TT      +0.0         +0.0        +0.0          +0.0         +0.0         run 26
+FF      +0.0         +0.0        +0.0          +0.0         +0.0         run 26
 ======  ===========  ==========  ============  ===========  ===========  ======
 
 The models as write_timing_model writes them read the differences below against flat timing under the hand-off
@@ -369,51 +372,54 @@ model takes as a setup arc to ``clk``.
 ======  ===========  ==========  ============  ===========  ===========  ======
 Corner  Input setup  Input hold  Output setup  Output hold  Reset bound  Run
 ======  ===========  ==========  ============  ===========  ===========  ======
-SS      +34.9        +31.5       -7.3          +67.1        +268.0       run 21
-TT      +29.4        +18.5       -9.5          +48.4        +210.7       run 21
-FF      +24.5        +13.0       -8.9          +36.5        +179.1       run 21
+SS      +36.3        +32.5       -7.9          +54.3        +258.3       run 26
+TT      +31.5        +19.0       -10.1         +41.6        +204.9       run 26
+FF      +27.6        +13.1       -9.4          +31.8        +175.5       run 26
 ======  ===========  ==========  ============  ===========  ===========  ======
 
 Written from the hand-off SDC with the driving cell on ``clk`` kept, the model at SS read 78.9 ps more input
-setup slack and 110.3 ps more output hold slack than flat timing before the fit (run 21), since
-write_timing_model then counts the driver into every arc and the wrapper counts it again at the clock pin.
+setup slack and 110.3 ps more output hold slack than flat timing before the fit, since write_timing_model then
+counts the driver into every arc and the wrapper counts it again at the clock pin. These two figures are of run
+21, a rebuild of the layout of run 20 (commit 65b49cf), and were not measured on run 26.
 
 ``make views-check-bad`` (tests/cases/views_check_bad) runs both checks at SS on copies of the views with one
 fault each, beside links to the good views. One model has the setup values of one input lowered by 20 ps, and
 another has both delays of one clocked output raised by 20 ps after the early derate. One hand-off SDC has the
 ``-max`` delay of ``ing0_data[5]`` lowered by 20 ps, and another the ``-min`` delay of ``egr1_data[7]`` raised
 by 20 ps. The remaining cases are a model cut in half, a table of flat slacks cut after 100 ports, and a model
-and an SDC that are missing. Each must end without a pass and with its own line in the log. On the views of run
-21 the target ended with 8 of 8 cases as expected, and each shifted port failed with a difference of
-+20.0 ps.
+and an SDC that are missing. Each must end without a pass and with its own line in the log. It was not run on the
+views of run 26. On the views of run 21 the target ended with 8 of 8 cases as expected, and each shifted port
+failed with a difference of +20.0 ps.
 
-On run 21, ``make -j2 views views-check`` with one thread a session took 14.6 minutes. A session of flat
-timing under the block's own constraints took 2.1 to 2.3 minutes, an SDC check and the writing of a model 1.1
-to 1.4 minutes each, an extraction 1 minute, and a model's fit and its check 5 to 6 seconds each. ``make
-signoff`` runs the sessions one at a time, and on run 21 they add up to about 28 minutes. ``make
-views-check-bad`` took 2.8 minutes.
+The session logs of run 26 hold no times. On run 21, ``make -j2 views views-check`` with one thread a session
+took 14.6 minutes. A session of flat timing under the block's own constraints took 2.1 to 2.3 minutes, an SDC
+check and the writing of a model 1.1 to 1.4 minutes each, an extraction 1 minute, and a model's fit and its check
+5 to 6 seconds each. ``make signoff`` runs the sessions one at a time, and on run 21 they add up to about 28
+minutes. ``make views-check-bad`` took 2.8 minutes.
 
 Known limitations
 -----------------
 
-- The views are of run 20, which is signed off (SIGNOFF PASS with ``--release``). Its margins are small. Over both
-  modes, setup passes by 4.8 ps at SS, 204.4 ps at TT and 292.8 ps at FF, and hold by 6.4 ps at FF, 13.7 ps at TT
-  and 20.1 ps at SS. The worst signal slew is 304.5 ps at SS against the 320 ps limit.
-- The worst setup path of run 20 runs from the read data of a pending SRAM
-  (``u_crossbar.g_bank[0].u_pending.u_sram/rdata_out[0]``) to ``g_lane[2].u_lane.result_kind[1]`` at SS. It
-  rests on the SRAM's typical-only timing view, so its margin of +4.8 ps is an estimate. At TT and FF the worst
-  setup path starts at an input port (``ts_gnt_time[14]`` into ``ts_req``) and rests on the chip meeting the
-  input budgets under Port timing.
-- The worst hold path of run 20 is the shift path from ``g_wheel[2].u_wheel.g_queue[3].stored[11]`` to
-  ``g_wheel[0].u_wheel.late_status[90]/SI``, with +6.4 ps at FF. Under the block's own constraints every input
-  path holds by at least 11.6 ps at FF (flow/views.tcl).
-- The flow's final stage and sign-off read the same worst slacks on run 20 (+4.8 ps of setup at SS and +6.5 ps
+- The views are of run 26, whose sign-off failed only the clock slew check (see Clock). Its margins are small.
+  Over both modes, setup passes by 8.9 ps at SS, 187.4 ps at TT and 279.5 ps at FF, and hold by 4.1 ps at FF,
+  14.6 ps at TT and 29.9 ps at SS. The worst signal slew is 313.0 ps at SS against the 320 ps limit.
+- The worst setup path of run 26 runs between registers, from ``g_wheel[0].u_wheel.result_lane[4]`` to
+  ``g_lane[2].u_lane.result_give_back`` at SS, with +8.9 ps, and meets no SRAM. The worst port path at SS
+  (``ts_gnt_time[29]`` into ``ts_req``) follows with +10.2 ps. At TT and FF the worst setup path starts at an
+  input port (``ts_gnt_time[29]`` at TT and ``ts_gnt_time[4]`` at FF, into ``ts_req``) and rests on the chip
+  meeting the input budgets under Port timing.
+- The worst hold path of run 26 is the shift path from ``g_lane[0].u_lane.g_slot[2].stored[2]`` to
+  ``g_wheel[0].u_wheel.walk_data[19]/SI``, with +4.1 ps at FF. Under the block's own constraints every input
+  path holds by at least 18.2 ps at FF (flow/views.tcl).
+- The flow's final stage and sign-off read the same worst slacks on run 26 (+8.9 ps of setup at SS and +4.1 ps
   of hold at FF in mode func), since neither worst path meets a port. On port paths the two differ by the clock
   arrival of the register that the port budgets count from. The flow's final stage takes
-  ``g_wheel[1].u_wheel.free_map[13]``, and sign-off takes the register nearest the mean at each corner, which
-  arrives 0.2 ps later at SS and less than 0.1 ps later at FF.
-- Register skew is 79.0 ps at SS (run 20), 20 ps over the target of 59 ps in the specification (Clocks, reset
-  and test). It is the specification's own target and not a sign-off limit, and no path misses because of it.
+  ``g_wheel[1].u_wheel.free_map[61]``, and sign-off takes the register nearest the mean at each corner, whose
+  arrival midway between early and late lies less than 0.1 ps later at SS and at FF. At SS the worst port path
+  reads +10.0 ps in the flow and +10.2 ps in sign-off.
+- Register skew is 71.9 ps at SS in run 26, 12.9 ps over the target of 59 ps in the specification (Clocks,
+  reset and test), and 58.1 ps at TT and 52.3 ps at FF. It is the specification's own target and not a sign-off
+  limit, and no path misses because of it.
 - The timing models are fitted at the drivers and loads of the hand-off SDC, with the clock propagated. At
   another load an output's delays follow write_timing_model's load table, scaled, and an input's setup and hold
   values do not depend on the driver's slew. With an ideal clock, OpenSTA also applies the models' clock tree
@@ -428,7 +434,7 @@ Known limitations
   of the sequential libraries without that condition, as sign-off times them. A chip that times mode shift with
   the plain libraries will find those registers unclocked.
 - ASAP7 has one set of extraction rules, so the three SPEF files hold the same parasitics, and only the Liberty
-  differs between corners. The three files of run 20 equal the extraction of sign-off of run 20 except for their
+  differs between corners. The three files of run 26 equal the extraction of sign-off of run 26 except for their
   date lines.
 - The 64 constant outputs have no arc in the timing models.
 - write_abstract_lef's obstruction on M5 reaches the south edge and covers the signal pins. A chip router must
@@ -441,9 +447,9 @@ Not checked
 
 - No chip-level trial: the abstract, GDS and timing models have not been placed, routed, merged or timed in a
   chip.
-- No DRC or LVS of the views themselves. The GDS is the one that sign-off of run 20 judged, and the netlist
+- No DRC or LVS of the views themselves. The GDS is the one that sign-off of run 26 judged, and the netlist
   equals a fresh write of the database. That sign-off ran the DRC deck on 92 of the die's 459 windows, and did
-  not judge the 44,113 markers in 16 rules that stock blocks also break. Its LVS traced metal and vias to the
+  not judge the 43,545 markers in 16 rules that stock blocks also break. Its LVS traced metal and vias to the
   cells' pins without extracting devices, and took the SRAMs as their LEF pins.
 - The fitted timing models were timed by OpenSTA in OpenROAD only. No other timer has read them or their early
   arcs.

@@ -284,13 +284,13 @@ clock pins arrive at 309.9 ps on average at SS, with 104.3 ps between the earlie
 output lags their clock pin. In run 15, with the tap limit, the feeders and the early pending SRAMs, the register
 clock pins arrive at 320.6 ps on average at SS with 86.6 ps between the earliest and the latest (73.8 ps at TT,
 69.5 ps at FF), and the SRAM clock pins at 298.3 ps, from 235.5 ps at a pending SRAM (the same script on run 15's
-final extraction). Run 20, the signed-off layout, has the same tree, built from an empty build/ with the SRAMs
-taken in name order, and three register-tree buffers above one port register's leaf taken to SLVT by the VT stage
-for a hold path. Its register clock pins arrive at 312.9 ps on average at SS with 79.0 ps between the earliest and
-the latest (71.0 ps at TT, 69.6 ps at FF), and its SRAM clock pins at 290.7 ps, from 213.9 ps at a pending SRAM
-(the same script on run 20's final extraction). The register
-skew is thus 20 ps over the target. No path misses because of it, since setup and hold are met at every corner
-with the skew as built.
+final extraction). Run 20 has the same tree, built from an empty build/ with the SRAMs taken in name order. Its
+register clock pins arrive at 312.9 ps on average at SS with 79.0 ps between the earliest and the latest (71.0 ps
+at TT, 69.6 ps at FF). Run 26, the layout of the present RTL, builds the same tree. Its register clock pins arrive
+at 316.8 ps on average at SS with 71.9 ps between the earliest and the latest (58.1 ps at TT, 52.3 ps at FF), and
+its SRAM clock pins at 300.8 ps, from 234.1 ps at a pending SRAM (the same script on run 26's final extraction).
+The register skew is thus 13 ps over the target at SS. No path misses because of it, since setup and hold are met
+at every corner with the skew as built.
 
 The netlist has 67 clock gates of 46 to 82 registers each. In layout each gate is copied so that every copy
 drives at most 12 registers within 20 um (width plus height of their box), placed at their centre, and sized to

@@ -130,7 +130,7 @@ proc hold_offenders {floor} {
 # register clock slew. The specification's limit holds at TT, which this session does not load, so it is applied
 # at SS, where the slews are about 10% larger. The buffer that drives a register clock pin over it goes one flavour
 # faster, ahead of the data path passes so that they time the new arrivals. In run 26 one leaf
-# (clkbuf_leaf_41_clk_regs, a BUFx12f of LVT under 24 expander registers) read 67.5 ps at SS and 60.5 ps at TT at
+# (clkbuf_leaf_41_clk_regs, a BUFx12f of LVT under 24 registers) read 67.5 ps at SS and 60.5 ps at TT at
 # sign-off, where the next worst leaf read 59.3 ps at SS.
 proc clock_slew_drivers {block limit} {
   set drivers [dict create]

@@ -120,4 +120,14 @@ Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC
 24     a70add2   placement         -40.7     -598         +10.1    n/a       n/a    106,712    14,129          closure
 24     a70add2   clock tree        -90.4     -55,262      -0.7     n/a       n/a    117,761    n/a             closure
 24     a70add2   global route      -308.9    -278,667     -59.9    0         n/a    117,761    n/a             closure
+25     b20899a   placement         -48.2     -575         +10.2    n/a       n/a    105,578    14,152          closure
+25     b20899a   clock tree        -48.6     -3,476       -16.5    n/a       n/a    114,494    n/a             closure
+25     b20899a   global route      -121.6    -5,159       -41.9    0         n/a    114,494    n/a             closure
+26     d0e98d1   placement         -42.5     -567         +10.4    n/a       n/a    104,647    14,068          closure
+26     d0e98d1   clock tree        -37.8     -395         +7.0     n/a       n/a    113,821    n/a             closure
+26     d0e98d1   global route      -101.3    -1,442       -26.0    0         n/a    113,821    n/a             closure
+26     d0e98d1   repair            +0.4      0.0          +15.0    0         n/a    115,862    n/a             closure
+26     d0e98d1   route (own)       -16.2     -46.4        +4.1     0         0      115,862    n/a             closure
+26     d0e98d1   VT ECO (own)      +8.9      0.0          +4.1     0         0      115,862    n/a             closure
+26     d0e98d1   final (own)       +8.9      0.0          +4.1     0         0      115,862    n/a             closure
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================
