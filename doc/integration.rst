@@ -19,12 +19,14 @@ again once where an incremental global route after a round reads overflow (none 
 global-route parasitics runs in three rounds, and detailed routing ends with no marker. The flow's extraction of
 the routed database reads -16.2 ps of setup at SS and +4.1 ps of hold at FF. The threshold-voltage ECO stage
 (flow/vt_eco.tcl) then swaps cells among the R, L and SL flavours on the routed database, which moves no pin and
-routes nothing again, and its database is the final one. In run 26 it took 77 cells one flavour faster and
-swapped one driver for slew, and it made no swap for hold. The flow's extraction of the final database reads a
+routes nothing again, and its database is the final one. In run 26 it took the leaf clock buffer
+``clkbuf_leaf_41_clk_regs`` from LVT to SLVT for the clock slew limit, 77 cells one flavour faster and one
+driver for slew, and it made no swap for hold. The flow's extraction of the final database reads a
 setup WNS of +8.9 ps at SS with a TNS of 0, a hold WNS of +4.1 ps at FF, and 115,862 instances. Of its 115,840
-standard cells, 15.37% are SLVT (own check). Sign-off of run 26 passed every check that applies but the clock
-slew check (``clocks``), which found 5 register clock pins at 60.5 ps at TT against its limit of 60 ps (see
-Clock), and the project's own checks pass. The releases are of the earlier RTL, without the registered low
+standard cells, 15.37% are SLVT (own check). Sign-off of run 26 gave SIGNOFF PASS, and the project's own checks
+pass. The VT stage of run 26 is that of commit b4d8157, built again on the routed database of the clone of
+d0e98d1 after a first sign-off found 5 register clock pins of that leaf at 60.5 ps at TT, against the limit of
+60 ps. The releases are of the earlier RTL, without the registered low
 request. Release 1.2 (tag v1.2) is run 20, the RTL of commit 5c842f2 laid out in a clean clone of commit 6372980
 and signed off with SIGNOFF PASS, also with the release bars (``--release``). Release 1.1 (tag v1.1) is run 18,
 which was signed off with its stages up to global route reused by key from an earlier build. Release 1.0 (tag
@@ -57,7 +59,7 @@ spef/evq_CORNER.spef     parasitics of the routed layout, extracted as sign-off 
 
 The parasitics are extracted with the platform's extraction rules, after the via resistances of the
 platform's RC settings (17.2 ohm on V1 to V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6) are set on the technology
-layers. The GDS of run 26 is byte for byte the one that sign-off of run 26 judged (SHA-256 08efa49a...), and
+layers. The GDS of run 26 is byte for byte the one that sign-off of run 26 judged (SHA-256 4bb1c36d...), and
 scripts/check_layers.py finds 0 shapes above M7 in it. ``make views-check`` times each hand-off SDC and each
 timing model against flat timing of the layout, and ``make check-abstract`` checks the abstract (see Checks of
 the views). ``make signoff`` writes the views and runs ``make views-check`` ahead of the sign-off command.
@@ -174,8 +176,9 @@ than 20 um (width plus height), which gives 679 gates (ICGx5, SLVT) in run 26. T
 the SRAM clock pins hang on the register tree at the depth where their registers arrive nearest the mean arrival
 of the ungated registers, and the leaf buffers of the eight pending-state SRAMs are aimed 60 ps ahead of that
 mean. A tap takes at most 20 loads, and a gate or buffer that no tap with room matches within 10 ps is fed
-through a feeder buffer beside a tap with room. Run 26 has no ECO round, and its VT stage swapped no cell for
-skew or for hold. The chip sees the block's insertion delay as the latency below, and must balance its own
+through a feeder buffer beside a tap with room. Run 26 has no ECO round. Its VT stage took one leaf buffer,
+``clkbuf_leaf_41_clk_regs``, from LVT to SLVT for the clock slew limit and swapped no clock cell for skew or for
+hold. The chip sees the block's insertion delay as the latency below, and must balance its own
 registers on the block's ports against it.
 
 Each register's arrival is taken midway between its early and late arrival, over all 11,313 registers, with
@@ -194,10 +197,9 @@ The register figures were measured by flow/views.tcl on its own extraction, whic
 run 26 except for the date line. They equal the flow's clock report of run 26 (scripts/clock_report.tcl), which
 also gives the SRAM means, and agree with the clock latency (0.317 ns) and skew (0.072 ns) of sign-off of run 26.
 The SRAM means lie below the register means because of the pending-state SRAMs' lead. The spread at SS is 13 ps
-over the skew target of the specification (see Known limitations). In sign-off of run 26, 5 register clock pins
-exceed the clock slew limit of 60 ps at TT, the worst at 60.5 ps (``u_front.u_expander.lane_select[1]``). All 5
-hang on ``clkbuf_leaf_41_clk_regs``, a BUFx12f of LVT that clocks 24 registers. The port registers arrive within
-30.4 ps of the mean at SS (limit 58.8 ps).
+over the skew target of the specification (see Known limitations). No register clock pin of run 26 exceeds the
+clock slew limit of 60 ps at TT (worst 58.8 ps at ``u_front.u_expander.lane_select[1]``, under
+``clkbuf_leaf_41_clk_regs``), and the port registers arrive within 30.4 ps of the mean at SS (limit 58.8 ps).
 
 Reset
 -----
@@ -400,12 +402,12 @@ minutes. ``make views-check-bad`` took 2.8 minutes.
 Known limitations
 -----------------
 
-- The views are of run 26, whose sign-off failed only the clock slew check (see Clock). Its margins are small.
-  Over both modes, setup passes by 8.9 ps at SS, 187.4 ps at TT and 279.5 ps at FF, and hold by 4.1 ps at FF,
+- The views are of run 26, which is signed off (SIGNOFF PASS). Its margins are small.
+  Over both modes, setup passes by 8.9 ps at SS, 187.2 ps at TT and 279.7 ps at FF, and hold by 4.1 ps at FF,
   14.6 ps at TT and 29.9 ps at SS. The worst signal slew is 313.0 ps at SS against the 320 ps limit.
 - The worst setup path of run 26 runs between registers, from ``g_wheel[0].u_wheel.result_lane[4]`` to
   ``g_lane[2].u_lane.result_give_back`` at SS, with +8.9 ps, and meets no SRAM. The worst port path at SS
-  (``ts_gnt_time[29]`` into ``ts_req``) follows with +10.2 ps. At TT and FF the worst setup path starts at an
+  (``ts_gnt_time[29]`` into ``ts_req``) follows with +9.3 ps. At TT and FF the worst setup path starts at an
   input port (``ts_gnt_time[29]`` at TT and ``ts_gnt_time[4]`` at FF, into ``ts_req``) and rests on the chip
   meeting the input budgets under Port timing.
 - The worst hold path of run 26 is the shift path from ``g_lane[0].u_lane.g_slot[2].stored[2]`` to
@@ -414,9 +416,9 @@ Known limitations
 - The flow's final stage and sign-off read the same worst slacks on run 26 (+8.9 ps of setup at SS and +4.1 ps
   of hold at FF in mode func), since neither worst path meets a port. On port paths the two differ by the clock
   arrival of the register that the port budgets count from. The flow's final stage takes
-  ``g_wheel[1].u_wheel.free_map[61]``, and sign-off takes the register nearest the mean at each corner, whose
-  arrival midway between early and late lies less than 0.1 ps later at SS and at FF. At SS the worst port path
-  reads +10.0 ps in the flow and +10.2 ps in sign-off.
+  ``g_wheel[1].u_wheel.free_map[61]`` (late arrival 341.4 ps at SS), and sign-off the register nearest the mean
+  at each corner (``g_wheel[1].u_wheel.g_queue[2].stored[51]`` at SS, late arrival 342.2 ps). At SS the worst
+  port path reads +10.0 ps in the flow and +9.3 ps in sign-off.
 - Register skew is 71.9 ps at SS in run 26, 12.9 ps over the target of 59 ps in the specification (Clocks,
   reset and test), and 58.1 ps at TT and 52.3 ps at FF. It is the specification's own target and not a sign-off
   limit, and no path misses because of it.

@@ -35,7 +35,11 @@ threads), which built every stage and passed sign-off and the own checks; its fi
 clean clone of commit 65b49cf (the RTL and flow of run 20) on another machine, stopped after its views. Runs 22
 to 24 are ``make final`` of the repaired RTL, each stopped in its repair stage; run 23's placement was built
 again by run 24 in the same build/, so its instance count and area are not known. Run 24 is commit 8c42b58
-with the held-register placement of commit a70add2, which was reverted.
+with the held-register placement of commit a70add2, which was reverted. Run 25 is ``make final`` of commit b20899a, stopped in
+its repair stage. Run 26 is ``make final THREADS=8`` from an empty build/ in a clean clone of commit d0e98d1,
+whose VT stage was built again with the clock slew pass of commit b4d8157 before ``make signoff``, which passed
+sign-off and the own checks. Its VT ECO and final rows are of that stage, whose other swaps equal those of the
+first build.
 
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================
 Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC    Instances  Cell area um2   Record
@@ -130,4 +134,5 @@ Run    Commit    Stage reached     WNS       TNS          Hold     Overflow  DRC
 26     d0e98d1   route (own)       -16.2     -46.4        +4.1     0         0      115,862    n/a             closure
 26     d0e98d1   VT ECO (own)      +8.9      0.0          +4.1     0         0      115,862    n/a             closure
 26     d0e98d1   final (own)       +8.9      0.0          +4.1     0         0      115,862    n/a             closure
+26     d0e98d1   sign-off          +8.9      0.0          +4.1     0         0      115,862    14,995          closure
 =====  ========  ================  ========  ===========  =======  ========  =====  =========  ==============  ==================
