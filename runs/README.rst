@@ -15,7 +15,7 @@ from the same build/. Its route row and its ECO row are the flow's own extractio
 routed database after detailed routing and after the first round. Run 7's ECO row is the repair's own view, in which the changed nets had no
 wire, and run 8's is its repair's view on placement estimates for the changed nets. Runs 9 and 10 made no setup
 repair in the third round, so their ECO rows give only hold. Records of the runs are in the files named in the
-last column. runs/signoff.csv is written by ``signoff run --record`` on run 20, the signed-off layout, and
+last column. runs/signoff.csv is written by ``signoff run --record`` on run 26, the signed-off layout, and
 runs/signoff_run10.csv by the same command on run 10. Run 13 was cut off in its repair stage. Run 14 repeats run
 13's placement (the same build, from an empty build/), so it has no placement row of its own; its detailed
 routing was stopped for run 15, which reuses its stages up to global route. Run 16 is run 15's routed database
