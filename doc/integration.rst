@@ -26,11 +26,12 @@ setup WNS of +8.9 ps at SS with a TNS of 0, a hold WNS of +4.1 ps at FF, and 115
 standard cells, 15.37% are SLVT (own check). Sign-off of run 26 gave SIGNOFF PASS, and the project's own checks
 pass. The VT stage of run 26 is that of commit b4d8157, built again on the routed database of the clone of
 d0e98d1 after a first sign-off found 5 register clock pins of that leaf at 60.5 ps at TT, against the limit of
-60 ps. The releases are of the earlier RTL, without the registered low
-request. Release 1.2 (tag v1.2) is run 20, the RTL of commit 5c842f2 laid out in a clean clone of commit 6372980
-and signed off with SIGNOFF PASS, also with the release bars (``--release``). Release 1.1 (tag v1.1) is run 18,
-which was signed off with its stages up to global route reused by key from an earlier build. Release 1.0 (tag
-v1.0) was run 8, which is not signed off.
+60 ps. Release 1.3 (tag v1.3) is run 26, whose build also gave SIGNOFF PASS with the release bars
+(``--release``). The earlier releases are of the RTL without the registered low request. Release 1.2 (tag
+v1.2) is run 20, the RTL of commit 5c842f2 laid out in a clean clone of commit 6372980 and signed off with
+SIGNOFF PASS, also with the release bars (``--release``). Release 1.1 (tag v1.1) is run 18, which was signed off
+with its stages up to global route reused by key from an earlier build. Release 1.0 (tag v1.0) was run 8, which
+is not signed off.
 
 Views
 -----
